@@ -9,6 +9,10 @@
     "rtl/tgm_intake.sv",
     "rtl/tgm_accum.sv",
     "rtl/tgm_window.sv",
+    "rtl/tgm_solver_add.sv",
+    "rtl/tgm_solver_divide.sv",
+    "rtl/tgm_solver_recip.sv",
+    "rtl/tgm_solver_mac.sv",
     "rtl/tgm_solver.sv",
     "rtl/tgm_merge.sv",
     "rtl/tgm_mapport.sv",

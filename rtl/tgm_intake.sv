@@ -14,7 +14,6 @@ module tgm_intake (
 
   input  logic        intake_open,
   input  logic        sweep_done,
-  output logic        frame_closed,
 
   output logic        point_valid,
   output logic        point_write,
@@ -35,6 +34,7 @@ module tgm_intake (
   logic             accept;
   logic             drain;
   logic [1:0]       entry_count_next;
+  logic             frame_closed;
   logic             frame_closed_next;
 
   assign accept = pt_valid && pt_ready;
