@@ -3,16 +3,18 @@ Interface of the terrain goodness map builder
 
 The block ``tgm`` takes rover-frame range points from the depth engine, one
 per cycle, and gives the path planner a 32 by 32 map of terrain goodness.
-Everything the planner, the depth engine and the navigation software can see
-is described here: the ports, the registers, the transfer rules and what
-happens where two requests meet on one address or resource. The internal
+Navigation software sets the hazard thresholds and reports the rover's motion
+over APB. This document is the contract at the ports and registers, and a
+testbench that sees only the ports can check every rule in it. The internal
 operation is in the block specification.
 
 Ports
 -----
 
 All data ports are registered next to their pins. Inputs are sampled on the
-rising edge of their clock and outputs change only after it.
+rising edge of their clock and outputs change only after it. In what follows,
+a transfer "taken at edge k" is one whose valid and ready are both high in
+the cycle that ends at edge k.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,8 @@ rising edge of their clock and outputs change only after it.
      - in
      - 1
      -
-     - register clock, 50 MHz (20 ns) in functional mode, 25 MHz in shift
+     - register clock, 50 MHz (20 ns) in functional mode, 25 MHz in shift,
+       asynchronous to ``clk_core``
    * - ``rst_core_n``
      - in
      - 1
@@ -112,12 +115,12 @@ rising edge of their clock and outputs change only after it.
      - out
      - 32
      - clk_apb
-     - read data
+     - read data, zero for a write
    * - ``apb_pready``
      - out
      - 1
      - clk_apb
-     - low while ``rst_apb_n`` is asserted, high otherwise
+     - low while the register side is in reset, high otherwise
    * - ``apb_pslverr``
      - out
      - 1
@@ -127,38 +130,39 @@ rising edge of their clock and outputs change only after it.
      - out
      - 1
      - clk_apb
-     - level interrupt, ``IRQ_STATUS & IRQ_ENABLE`` not zero
+     - level interrupt, registered ``IRQ_STATUS & IRQ_ENABLE``
    * - ``scan_mode``
      - in
      - 1
-     - static
-     - test mode: reset synchronizers bypassed, clock gates under ``scan_en``
+     - test
+     - test mode, which bypasses the reset synchronizers
    * - ``scan_en``
      - in
      - 1
-     - static
-     - shift enable
+     - test
+     - shift enable, which also opens every clock gate
    * - ``scan_in``
      - in
      - 8
-     - per chain
+     - test
      - chain inputs, chain 7 is the ``clk_apb`` chain
    * - ``scan_out``
      - out
      - 8
-     - per chain
+     - test
      - chain outputs
 
-``scan_mode`` and ``scan_en`` must be low in functional operation.
+``scan_mode`` and ``scan_en`` must be low in functional operation, and
+``scan_in`` is then ignored.
 
 Point port
 ----------
 
 A point is transferred in every cycle in which ``pt_valid`` and ``pt_ready``
-are both high. ``pt_ready`` comes from a flip-flop, so the block keeps a
-two-entry skid buffer and the depth engine may hold ``pt_valid`` high through
-a whole frame. A frame is the sequence of points up to and including the one
-with ``pt_last`` high, which must be a real point.
+are both high. A frame is the sequence of points up to and including the one
+with ``pt_last`` high, which must be a real point. Within a frame
+``pt_ready`` stays high, so the block takes one point per cycle and the depth
+engine may hold ``pt_valid`` high through the whole frame.
 
 Points are binned into the grid as follows (integer arithmetic, ``floor``
 rounds towards minus infinity):
@@ -177,30 +181,46 @@ rounds towards minus infinity):
    * - cell index
      - ``{row, column}``, 10 bits
 
-A point outside the grid in x or y is counted as dropped and changes no cell.
-It still ends its frame when ``pt_last`` is high.
+For example, the point x = -1 mm, y = 250 mm, z = 0 falls in column 15 and
+row 17, cell index 559, with h = 512. A point outside the grid in x or y is
+counted as dropped and changes no cell. It still ends its frame when
+``pt_last`` is high.
 
-Throughput and frame boundaries:
-
-* Within a frame the block takes one point per cycle without a pause.
-* ``pt_ready`` falls in the cycle after the point with ``pt_last`` is taken
-  and stays low while the frame is swept. It rises again once every cell
-  has been read and cleared by the sweep.
-* After ``rst_core_n`` is released, ``pt_ready`` rises only after the grid
-  has been cleared (512 cycles) and the configuration has been received from
-  the register side.
+``pt_ready`` is low in the cycle after the point with ``pt_last`` is taken,
+so no point of the next frame is taken in that cycle or while the frame is
+swept. It rises again once the sweep has read and cleared every cell. The
+sweep starts a few cycles after the last point is taken, or when the previous
+map's merge completes if that is later, and takes about 1,024 times the
+cycles per cell given in ``INFO`` (16,384 cycles with two solver units).
+Frames may follow each other with no idle cycle beyond this.
 
 Map port
 --------
 
 A request is taken in a cycle with ``map_req_valid`` and ``map_req_ready``
-high. Responses return in request order, one per request, each held until
-``map_rsp_ready`` is high. With ``map_rsp_ready`` held high and no conflict
-with the merge, the response to a request taken at edge k is offered at edge
-k + 5 at the latest. Up to four requests may be outstanding.
+high. Responses return in request order, one per request, and each is held
+until ``map_rsp_ready`` is high. A request is outstanding from the edge at
+which it is taken until the edge at which its response is taken, and at most
+four are outstanding.
 
-The port reads the finished map, the last one completed. Before the first map
-is completed after a core reset every response is zero.
+With ``map_rsp_ready`` held high, the response to a request taken at edge k
+is offered at edge k+3. The merge has priority on the map macros, so a
+request that meets one of its accesses waits one cycle, and the request
+queued behind it waits with it. Such responses are offered at edge k+4. The
+planner may rely on a response at edge k+5 at the latest.
+
+``map_req_ready`` is registered, so it is low in any cycle that begins with
+four requests outstanding, even if a response is taken at the end of that
+cycle. With ``map_rsp_ready`` held high the port therefore takes four requests
+in every five cycles. ``map_req_ready`` is also low for one cycle after a
+request is taken while the one ahead of it waits for the merge, which can
+happen at most once in four cycles.
+
+The port always reads the finished map, the last one completed. Requests
+taken at or before the edge at which the first map after a core reset
+completes are answered with zero. Repeated requests for one address are
+answered independently, in order, and give the same cell unless a map
+completes between them.
 
 Map cell format:
 
@@ -231,13 +251,37 @@ Map cell format:
 
 The block specification gives how each field is computed.
 
+Map sequence and swaps
+----------------------
+
+The first map completed after a core reset has sequence number 1, and every
+later map increments it. Bit 31 of each cell is bit 0 of the sequence number
+of the map it came from, also for unknown cells.
+
+A swap takes effect at one ``clk_core`` edge. Every request taken at that
+edge or earlier is answered wholly from the old map, and every request taken
+at a later edge wholly from the new one, however long the response waits. In
+request order the parity bit therefore changes exactly once per swap. For
+example, a planner that requests cells 0 to 1,023 while a map completes gets
+cells 0 to k from map n and cells k+1 to 1,023 from map n+1, with the parity
+bit of every cell after k inverted. The swap is reported to software through
+the status crossing a few ``clk_apb`` cycles later, so a request taken after
+``STATUS`` shows the new sequence number, or after ``apb_irq`` reports the
+map, is answered from that map or a newer one.
+
+A planner that needs a consistent map reads ``STATUS``, reads the cells, and
+reads ``STATUS`` again. The read is consistent when the two sequence numbers
+are equal and every cell's parity bit equals bit 0 of that number. Note that
+the parity bit alone cannot detect a read that spans two swaps.
+
 APB registers
 -------------
 
 Registers are 32 bits wide at word addresses. Unlisted bits read as zero and
-ignore writes. An access to an address not in the table completes with
-``apb_pslverr`` high, reads zero and changes nothing. Accesses complete
-without wait states.
+ignore writes, and writes to read-only registers are ignored without an
+error. An access to an address not in the table completes with
+``apb_pslverr`` high, reads zero and changes nothing. Every access completes
+without a wait state once ``apb_pready`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +302,7 @@ without wait states.
      - RO
      - per build
      - [1:0] number of solver multiply-accumulate units, [12:8] sweep cycles
-       per cell
+       per cell (0x0000_1002 with two units)
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
@@ -268,7 +312,7 @@ without wait states.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] map done, set when a map completes
+     - [0] map done
    * - 0x010
      - ``TILT_LIMIT``
      - RW
@@ -299,28 +343,74 @@ without wait states.
      - RW
      - 0
      - write: [7:0] dx and [15:8] dy, signed whole cells, added to the
-       unsent motion; read: the unsent motion in the same format
+       unsent motion. Read: the unsent motion in the same format.
    * - 0x030
      - ``STATUS``
      - RO
      - 0x0000_0001
-     - [0] core busy (in reset, or configuration not yet taken),
-       [1] configuration transfer outstanding, [2] a finished map exists,
-       [31:16] map sequence number
+     - [0] busy, [1] transfer outstanding, [2] map valid, [31:16] map
+       sequence number
    * - 0x034
      - ``FRAME_POINTS``
      - RO
      - 0
-     - [15:0] points taken in the last frame, [31:16] of those dropped,
-       saturating at 0xFFFF
+     - [15:0] points taken in the last frame, dropped ones included,
+       [31:16] of those dropped, each saturating at 0xFFFF
+
+Motion is the rover's movement since the previous map, in whole cells. A
+write of dx = +1 means that the rover moved one column towards +x, so new
+cell (r, c) takes its prior from old cell (r, c + 1).
+
+.. list-table:: ``STATUS`` fields
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - busy
+     - Set by either reset. Cleared when the core acknowledges the first
+       configuration transfer after it. While it is set the core has not
+       yet received the register values, even if it is running.
+   * - 1
+     - transfer outstanding
+     - Set in the cycle after a write to a threshold or to ``MOTION``, and
+       while the core runs and has values still to receive. Cleared when
+       the core has copied every value written so far. It reads 0 while the
+       core is in reset.
+   * - 2
+     - map valid
+     - a finished map exists
+   * - 31:16
+     - map sequence number
+     - number of the finished map, 0 before the first
+
+``STATUS`` bits 2 and 31:16 and ``FRAME_POINTS`` come from the core as one
+image through the status crossing. The image is sent whenever its contents
+change, after each map, after each configuration copy and after a core
+reset, and all its fields change at one ``clk_apb`` edge. While the register
+side sees the core in reset, and after an APB reset until the core has taken
+the reset values, these fields read as after a core reset (zero). When
+``STATUS[1:0]`` reads 0 the core holds every value written before.
+
+Interrupt
+---------
+
+``IRQ_STATUS`` bit 0 is set when the map-done flag of a completed map
+arrives through the status crossing. Writing 1 to it clears it, and writing
+0 has no effect. A flag that arrives at the edge of a clearing write wins,
+so the bit stays set and no map goes unreported. ``apb_irq`` is registered
+from the next values of ``IRQ_STATUS`` and ``IRQ_ENABLE``, so it follows a
+set, a clear or an enable write at the same edge as the register.
 
 Configuration transfer
 ----------------------
 
 The thresholds (``TILT_LIMIT``, ``ROUGH_LIMIT``, ``STEP_LIMIT``,
 ``MIN_POINTS``, ``DECAY``) and the motion reach the core as one image over a
-four-phase request and acknowledge. A write to any of these registers starts a
-transfer once no transfer is outstanding. Writes made while a transfer is
+four-phase request and acknowledge. A write to any of these registers starts
+a transfer once no transfer is outstanding. Writes made while a transfer is
 outstanding are kept and sent by the next one, so the last value written is
 always delivered.
 
@@ -329,24 +419,23 @@ motion, saturating at -128 and +127 per axis. When a transfer is loaded, the
 unsent motion moves into it and the unsent motion returns to zero, except for
 a ``MOTION`` write in that same cycle, which stays unsent for the next
 transfer. A transfer without new motion carries zero. The core adds each
-received increment into its pending motion, so every write is applied exactly
-once unless the core is reset.
+received increment into its pending motion, so every write is applied
+exactly once unless the core is reset.
 
-The core copies a received image into its shadow at once. When a sweep starts
-the working configuration is loaded from the shadow, together with the pending
-motion, which returns to zero. The working configuration is held until that
-map's merge completes, so one map never sees two settings. A write made
-during a sweep takes effect at the next sweep.
+The core copies a received image at once. When a sweep starts, the map uses
+the last image copied before it, together with the pending motion, which
+returns to zero. These values are held until that map's merge completes, so
+one map never sees two settings. At the ports this gives the following rule
+for frame n:
 
-Map sequence and consistent reads
----------------------------------
-
-Every completed map increments the map sequence number in ``STATUS``. Bit 31
-of each cell is bit 0 of the sequence number of the map it came from. A
-planner that needs a consistent map reads ``STATUS``, reads the cells, and
-reads ``STATUS`` again. The read is consistent when the two sequence numbers
-are equal and every cell's parity bit equals bit 0 of that number. Note that
-the parity bit alone cannot detect a read that spans two swaps.
+* A value written after the first point of frame n is taken, and copied
+  by the core (``STATUS[1:0]`` read as 0) before the last point of frame n
+  is taken, is used for map n. A threshold stays in use until it is written
+  again, and a motion increment is used for that one map.
+* A value written after the first point of frame n is taken is never used
+  for an earlier map.
+* A value still outstanding when the last point of frame n is taken is used
+  for map n or map n+1. Which one is free.
 
 Where requests meet
 -------------------
@@ -357,25 +446,45 @@ Where requests meet
 
    * - case
      - outcome
-   * - repeated points in one cell, back to back or a cycle apart
+   * - repeated points in one cell, back to back or one or two cycles apart
      - every point is added, in arrival order, without a stall
    * - a sweep read and the clear of the same cell
-     - the clear is written in the cycle after the read, so the read returns
-       the accumulated moments
-   * - the merge and a planner request on the finished map in one cycle
-     - the merge wins, and the request waits one cycle
+     - the read returns the accumulated moments and the clear follows it
+   * - points and the sweep
+     - never meet, because ``pt_ready`` is low from the last point of a
+       frame until the sweep has read and cleared every cell
+   * - the merge and a planner request on the same map macro
+     - the merge wins, and the request and the one queued behind it wait
+       one cycle
    * - a map swap while the planner reads
-     - responses to requests taken before the swap come from the old map,
-       later ones from the new; the parity bit shows the change
+     - each response comes wholly from the map that was finished when its
+       request was taken, as set out under map sequence and swaps
+   * - repeated planner requests for one cell
+     - each is answered, in order
    * - a register write during a sweep
-     - the new value takes effect at the next sweep
-   * - two ``MOTION`` writes before one transfer
-     - both increments are added and sent together
+     - used from the next map at the earliest, by the rule for frame n
+   * - two writes to one register before a transfer
+     - the last value is sent, except for ``MOTION``, whose increments are
+       added and sent together
    * - a register write while a transfer is outstanding
      - the value is sent by the next transfer
+   * - a map-done flag and a clearing write of ``IRQ_STATUS`` at one edge
+     - the bit stays set
+   * - a status image arriving while ``STATUS`` is read
+     - the read returns either the old or the new image, never a mixture
+   * - ``rst_core_n`` during a frame or a sweep
+     - the points taken and the finished map are lost, and the next point
+       taken starts a new frame
+   * - ``rst_core_n`` with map requests outstanding
+     - the outstanding requests get no response
    * - ``rst_core_n`` during a configuration transfer
      - the transfer is abandoned on both sides and the whole image is sent
        again after the core reset ends
+   * - ``rst_core_n`` while the done flag of a map is in the status crossing
+     - ``IRQ_STATUS`` may or may not be set for that map. The order is free.
+   * - ``rst_apb_n`` during an APB access
+     - the access waits with ``apb_pready`` low and completes after the
+       reset, against the reset values
    * - ``rst_apb_n`` during a configuration transfer
      - the transfer is abandoned and the reset values are sent as an
        ordinary transfer after the reset ends
@@ -383,29 +492,87 @@ Where requests meet
 Resets
 ------
 
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Either may be asserted at any time, alone or
+with the other. While a domain is in reset its ports take no transfer:
+``pt_ready`` and ``map_req_ready`` are low during a core reset, and
+``apb_pready`` is low during an APB reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - reset
+     - effect
+   * - ``rst_core_n``
+     - Clears the grid, the sweep, the solver, the merge and the map port,
+       and drops any points, requests and responses in flight. The finished
+       map is lost, and responses read zero until the next map completes.
+       The registers keep their values and are sent to the core again after
+       the reset ends. While the register side sees the core in reset,
+       ``STATUS`` reads 0x0000_0001 and ``FRAME_POINTS`` reads zero.
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` are kept.
+   * - ``rst_apb_n``
+     - Returns the registers, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the unsent
+       motion to their reset values. The reset values are then sent to the
+       core as an ordinary transfer and are used by the rule for frame n.
+       The core keeps running, and the point and map ports are not
+       affected. ``STATUS[0]`` reads 1 until the core has taken the reset
+       values. A map that completes during the reset sets ``IRQ_STATUS``
+       after it.
+   * - both
+     - The block starts as after power-up.
+
+Motion across a core reset behaves as follows. The core's pending motion is
+lost, and so is any motion already loaded into a transfer when the register
+side sees the core reset, up to three ``clk_apb`` cycles after
+``rst_core_n`` falls. Motion still unsent, and motion written during the
+reset, is sent after it. Because the first map after a core reset has no
+prior, motion that reaches the core before that map's sweep changes no map.
+
+The first transfer after each reset:
+
 .. list-table::
    :header-rows: 1
    :widths: 15 15 70
 
    * - reset
-     - minimum length
-     - effect
-   * - ``rst_core_n``
-     - 100 ns
-     - clears the grid, sweep, solver, merge and map port state. The
-       registers keep their values. The finished map is lost (responses read
-       zero until the next map completes) and pending motion is dropped.
-       ``STATUS`` shows the core busy until the configuration has been sent
-       again.
+     - port
+     - first cycle in which a transfer is taken
    * - ``rst_apb_n``
-     - 100 ns
-     - returns the registers to their reset values, which are then sent to
-       the core as an ordinary transfer and take effect at the next sweep.
-       The core keeps running. ``apb_pready`` is low during the reset.
+     - APB
+     - ``apb_pready`` rises at the third ``clk_apb`` edge after
+       ``rst_apb_n`` rises, or the fourth when the release falls close to
+       the first edge. An access begun earlier waits and then completes
+       without further wait states.
+   * - ``rst_core_n``
+     - map
+     - ``map_req_ready`` rises at the third ``clk_core`` edge after
+       ``rst_core_n`` rises, or the fourth, and the first request is taken
+       at the next edge. Its response is zero.
+   * - ``rst_core_n``
+     - point
+     - ``pt_ready`` rises once the grid clear (512 cycles) is done and the
+       configuration has been taken, at the 516th ``clk_core`` edge after
+       ``rst_core_n`` rises, or the 517th, when the register side is
+       running. If ``rst_apb_n`` is still low, it waits for the transfer
+       that follows the APB reset.
 
-Both resets may be asserted at any time, alone or together. Each is released
-through a two-stage synchronizer in its own domain, so the first access can be
-made in the first cycle after the synchronized release (two clock edges after
-the reset pin rises). The minimum lengths cover five ``clk_apb`` and eleven
-``clk_core`` cycles, enough for each side's synchronizer to see the other
-side's reset and for a configuration copy in progress to finish.
+Both resets must be held low for at least 100 ns. The binding case is a core
+reset that cuts a configuration transfer. The register side sees the core
+reset through its synchronizer and drops its request at most 3 Ta after
+``rst_core_n`` falls (Ta = 20 ns). The core's request synchronizer is cleared
+by the reset and samples again only after L + 2 Tc (Tc = 8.62 ns, L the reset
+length). If the request were still high then, the core would copy the
+abandoned image after its reset. So L + 2 Tc must exceed 3 Ta, which gives
+L > 3 x 20 - 2 x 8.62 = 42.8 ns. The status crossing gives the same bound and
+every other case a shorter one. The 100 ns minimum leaves 57 ns of margin for
+clock-to-output and synchronizer aperture, which are under 1 ns. An APB reset
+alone sets no bound of its own, because the register side's synchronizers
+are cleared with it and its next request waits for them. It has the same
+minimum.
+
+In scan mode the reset synchronizers are bypassed and the reset pins act on
+the flip-flops directly. The crossings carry no function in that mode. Both
+resets must be held high while the chains shift, or the flip-flops stay
+cleared.

@@ -270,6 +270,10 @@ least 60 bits. Steps 9 to 13 wait for D, so two patches are kept in flight:
 the products of steps 1 to 7 for patch k+1 are issued while patch k waits for
 its reciprocal.
 
+Steps 10 and 13 both round down, so b and c can differ from the exact slopes
+by -2 to +1 LSB. On steep planes this leaves a small roughness (a code of up
+to 10 near 200 cm per cell), and such patches are tilt hazards in any case.
+
 .. list-table:: Issue interval by unit count
    :header-rows: 1
 
@@ -289,6 +293,191 @@ its reciprocal.
      - 3
      - 14
      - 15,196
+
+Solver schedule
+---------------
+
+Cycle 0 is the cycle in which a patch is taken (``patch_valid`` and
+``patch_ready`` high). A product listed at cycle c has its operands selected
+in cycle c and is in its unit's accumulator from cycle c + 4. The second
+product of a pair adds to, or subtracts from, the first on the same unit in
+the next cycle. The phase is the cycle modulo the interval, so each unit
+issues at most one product per phase across the patches in flight. With two
+units, unit 0 issues in all 16 phases and unit 1 in 9 of them.
+
+.. list-table:: Schedule with two units
+   :header-rows: 1
+
+   * - cycle
+     - phase
+     - unit 0
+     - unit 1
+     - reciprocal unit
+   * - 1
+     - 1
+     - A:  + N * Suu
+     - B:  + N * Svv
+     -
+   * - 2
+     - 2
+     - A:  - Su * Su
+     - B:  - Sv * Sv
+     -
+   * - 3
+     - 3
+     - C:  + N * Suv
+     - P:  + N * Suz
+     -
+   * - 4
+     - 4
+     - C:  - Su * Sv
+     - P:  - Sz * Su
+     -
+   * - 5
+     - 5
+     - Q:  + N * Svz
+     - R:  + Szz * N
+     -
+   * - 6
+     - 6
+     - Q:  - Sz * Sv
+     - R:  - Sz * Sz
+     - A, B captured
+   * - 8
+     - 8
+     -
+     -
+     - C, P captured
+   * - 9
+     - 9
+     - D:  + A * B
+     -
+     -
+   * - 10
+     - 10
+     - D:  - C * C
+     -
+     - Q, R captured
+   * - 11
+     - 11
+     - Pn: + P * B
+     -
+     -
+   * - 12
+     - 12
+     - Pn: - Q * C
+     -
+     -
+   * - 13
+     - 13
+     - Qn: + Q * A
+     -
+     -
+   * - 14
+     - 14
+     - Qn: - P * C
+     -
+     - D loaded, normalised 14 to 15
+   * - 16
+     - 0
+     -
+     -
+     - t, plane ready; Pn captured
+   * - 16-23
+     - 0-7
+     -
+     -
+     - floor(2^31 / m), 2 bits a cycle
+   * - 18
+     - 2
+     -
+     -
+     - Qn captured
+   * - 24
+     - 8
+     - b:  Pn * r
+     - c:  Qn * r
+     - r ready
+   * - 28
+     - 12
+     -
+     -
+     - b, c captured (clamp21)
+   * - 28
+     - 12
+     -
+     -
+     - N * N formed
+   * - 29
+     - 13
+     -
+     -
+     - N * N loaded, normalised
+   * - 30
+     - 14
+     -
+     - tilt: + b * b
+     -
+   * - 31
+     - 15
+     - E:  + b * P
+     - tilt: + c * c
+     - t2 ready
+   * - 32
+     - 0
+     - E:  + c * Q
+     -
+     -
+   * - 35
+     - 3
+     -
+     -
+     - tilt captured
+   * - 36
+     - 4
+     -
+     -
+     - E captured (R - X >> 16, max 0)
+   * - 39
+     - 7
+     - rough: E * r2
+     -
+     - r2 ready
+   * - 43
+     - 11
+     -
+     -
+     - rough captured, result loaded
+   * - 44
+     - 12
+     - result_valid high
+     -
+     -
+
+With one or three units the same products issue in the same order, packed
+onto the units available. The latency runs from the cycle a patch is taken to
+``result_valid``, with ``result_ready`` high.
+
+.. list-table:: Interval and latency
+   :header-rows: 1
+
+   * - SOLVER_MACS
+     - interval
+     - latency
+     - patches in flight
+   * - 1
+     - 25
+     - 70
+     - 3
+   * - 2
+     - 16
+     - 44
+     - 3
+   * - 3
+     - 14
+     - 38
+     - 3
+
 
 Map merge
 ---------
@@ -339,8 +528,51 @@ The sums r + dy and c + dx are formed at full width, so a shift of 32 cells or
 more leaves no prior. The new map is written into the macro that does not hold
 the finished map. Two cells share a 64-bit word (cell i is word i >> 1, bits
 31:0 for even i and 63:32 for odd i), written with the bit mask. When cell
-1,023 is written the macros swap roles, the sequence number is incremented and
-``IRQ_STATUS`` bit 0 is set.
+1,023 is written the macros swap roles and the sequence number is incremented.
+A map-done flag then goes to the register side with the next status image,
+where it sets ``IRQ_STATUS`` bit 0.
+
+Latencies
+---------
+
+Latencies are counted in ``clk_core`` edges from the edge at which a transfer
+is taken or an operation is issued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - from
+     - to
+     - edges
+   * - point taken at the port
+     - its cell written
+     - 7. The intake has a skid entry, range check, binning and height
+       square stage, and the accumulator a read address, read, read data and
+       write stage.
+   * - last point of a frame taken
+     - sweep start
+     - 8, the sweep starting in the cycle after, or later if the previous
+       map's merge is still running
+   * - sweep read issued
+     - read data at the window
+     - 4, and the window registers it once more
+   * - sweep read
+     - clearing write of the same cell
+     - 1
+   * - solver result taken by the merge
+     - prior read, new cell written
+     - 1 and 4. The merge takes at most one result in four cycles.
+   * - map request taken
+     - response offered
+     - 3, or 4 when it or the request ahead of it meets a merge access
+
+The window reads a cell column of three to five cells, one per cycle, and
+runs at most two columns ahead of the patch being formed. Each patch is
+summed from the five column sums over five cycles, through a term register
+before the sums and an output register after them. The window can therefore
+give a patch every six cycles or so, and the solver's issue interval sets the
+sweep time.
 
 Configuration and status crossings
 ----------------------------------
@@ -348,18 +580,90 @@ Configuration and status crossings
 Both crossings use a four-phase request and acknowledge through two-stage
 synchronizers. On the register side the holding register is loaded only by a
 registered load pulse, which ``rst_apb_n`` clears and which can first occur in
-the second cycle after its release. The holding register itself is not reset.
-The core acts only on a rising synchronized request, copies the holding
-register into its shadow in that cycle, adds the motion increment into its
-pending motion (saturating at -128 and +127 per axis), and raises its
-acknowledge. Status (map sequence number, map valid, frame point counts)
-crosses back by the same scheme whenever it changes.
+the fourth cycle after its release, because it also waits for the
+synchronized state of the core reset. The holding register itself is not
+reset. The core acts only on a rising synchronized request, copies the
+holding register into its shadow in that cycle, adds the motion increment
+into its pending motion (saturating at -128 and +127 per axis), and raises
+its acknowledge. An image copied in the cycle of a sweep start belongs to the
+next sweep, its motion included. Status (map sequence number, map valid,
+frame point counts and the map-done flag) crosses back by the same scheme
+whenever it changes, after each map, after each configuration copy and after
+a core reset.
 
 ``rst_core_n`` is synchronized into the register domain. While it is asserted
 ``STATUS`` shows the core busy, and the configuration is marked unsent. After
 the core reset ends the register side sends the whole image again, and the
 intake may take points only once that transfer has been taken and the grid
-clear is done.
+clear is done. The minimum reset lengths that keep an abandoned transfer from
+being taken after a reset are derived in the interface description.
+
+Every synchronizer is a ``tgm_sync`` with flip-flops ``stage1`` and
+``stage2``. The D pin of each first stage is driven straight from the source
+flip-flop, and its Q pin loads only the second stage. Names below are RTL
+hierarchy under ``tgm`` (``u_regs`` is ``tgm_regs``, ``u_regs.u_core`` is
+``tgm_regs_core``).
+
+.. list-table:: Synchronized signals
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - source flip-flop (domain)
+     - first stage (domain)
+     - carries
+   * - ``u_regs.config_request`` (clk_apb)
+     - ``u_regs.u_core.u_config_request_sync.stage1`` (clk_core)
+     - configuration request
+   * - ``u_regs.u_core.config_ack`` (clk_core)
+     - ``u_regs.u_config_ack_sync.stage1`` (clk_apb)
+     - configuration acknowledge
+   * - ``u_regs.u_core.status_request`` (clk_core)
+     - ``u_regs.u_status_request_sync.stage1`` (clk_apb)
+     - status request
+   * - ``u_regs.status_ack`` (clk_apb)
+     - ``u_regs.u_core.u_status_ack_sync.stage1`` (clk_core)
+     - status acknowledge
+   * - ``u_core_reset_sync.stage2`` (clk_core)
+     - ``u_regs.u_core_running_sync.stage1`` (clk_apb)
+     - core out of reset, as a level
+
+In scan mode the last source is the ``rst_core_n`` pin itself, through the
+bypass in ``tgm_reset_sync``. The first stages in ``u_regs`` are cleared by
+the synchronized APB reset and the two in ``u_regs.u_core`` by the
+synchronized core reset, never by a pin.
+
+.. list-table:: Held data copied under a synchronized qualifier
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - held source (domain)
+     - destination (domain)
+     - copied when
+   * - ``u_regs.hold_tilt_limit``, ``hold_rough_limit``,
+       ``hold_step_limit``, ``hold_min_points``, ``hold_decay`` (clk_apb)
+     - ``u_regs.u_core.shadow_*`` (clk_core)
+     - ``config_copy``
+   * - ``u_regs.hold_dx``, ``hold_dy`` (clk_apb)
+     - ``u_regs.u_core.pending_dx``, ``pending_dy`` (clk_core)
+     - ``config_copy``
+   * - ``u_regs.u_core.status_hold_map_seq``, ``status_hold_map_valid``,
+       ``status_hold_frame_points``, ``status_hold_frame_dropped``
+       (clk_core)
+     - ``u_regs.status_map_seq``, ``status_map_valid``,
+       ``status_frame_points``, ``status_frame_dropped`` (clk_apb)
+     - ``status_capture``, and cleared while the core is in reset
+   * - ``u_regs.u_core.status_hold_done`` (clk_core)
+     - ``u_regs.irq_status`` and ``apb_irq`` (clk_apb)
+     - ``status_capture``
+
+``config_copy`` is the synchronized request while ``config_ack`` is still low,
+and ``status_capture`` the synchronized status request while ``status_ack`` is
+still low. A holding register changes only while its request is low and its
+acknowledge has been seen low, so it is still for at least two destination
+edges before it is copied (17.24 ns for the configuration, 40 ns for status).
+The constraints bound every crossing path, into a first stage or from a
+holding register, to one period of the destination clock with clock latency
+ignored, and drop its hold check.
 
 Clocks, resets and modes
 ------------------------
@@ -383,9 +687,76 @@ Clocks, resets and modes
 The two clocks are asynchronous. Each reset is asserted asynchronously and
 released through ``tgm_reset_sync`` in its own domain. In scan mode the reset
 synchronizers are bypassed and the clock gates are opened by ``scan_en``.
-Scan is full scan with eight chains, stitched by placement. Chain 7 holds only
-``clk_apb`` flip-flops, so no chain changes clock, and no chain ends on a
-synchronizer's first stage.
+
+The reset synchronizers are ``u_core_reset_sync`` in ``tgm`` for
+``rst_core_n`` and ``u_regs.u_apb_reset_sync`` for ``rst_apb_n``. Each clears
+both its flip-flops asynchronously and releases after two edges of its own
+clock. The resets reach their synchronizers from the pins without logic, and
+the constraints bound that path to one period of the clock and drop its
+removal check.
+
+Clock gates
+-----------
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind ``tgm_clock_gate``, with its
+test enable on ``scan_en``. Gates hold registers that change rarely or in
+bursts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - gate
+     - clock
+     - opens for
+   * - ``u_regs.u_*_limit_gate``, ``u_min_points_gate``, ``u_decay_gate``,
+       ``u_irq_enable_gate``
+     - clk_apb
+     - a write of that register, and during reset
+   * - ``u_regs.u_hold_gate``
+     - clk_apb
+     - the load pulse of the configuration holding register
+   * - ``u_regs.u_status_gate``
+     - clk_apb
+     - a status capture, and while the core is in reset
+   * - ``u_regs.u_core.u_shadow_gate``
+     - clk_core
+     - a configuration copy
+   * - ``u_regs.u_core.u_working_gate``
+     - clk_core
+     - a sweep start
+   * - ``u_regs.u_core.u_status_hold_gate``
+     - clk_core
+     - the load of the status holding register
+   * - ``u_window.u_column_clock_gate``
+     - clk_core
+     - a shift of the five column sums
+   * - ``u_solver.u_input_gate``
+     - clk_core
+     - a patch taken by the solver
+   * - ``u_solver.g_unit[i].u_mac.u_operand_gate``
+     - clk_core
+     - a product issued to that unit
+   * - ``u_solver.g_unit[i].u_mac.u_pipe_gate``
+     - clk_core
+     - every cycle in which the solver runs
+
+The register gates also open during reset. A simulation that starts with the
+reset already low sees no edge on it, and the gated flip-flops would
+otherwise keep their start values. In silicon the extra pulses meet an active
+reset.
+
+Scan
+----
+
+Scan is full scan with eight chains. The flow replaces each flip-flop by its
+scan twin after the floorplan and stitches the chains after placement, by
+position. Chains 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the
+``clk_apb`` ones, so no chain changes clock, and no chain ends on a
+synchronizer's first stage. ``scan_in[i]`` and ``scan_out[i]`` are the ends
+of chain i. In shift mode both clocks run at 40 ns with ``scan_mode`` and
+``scan_en`` high. The chain lengths are known only after stitching, and the
+flow reports them.
 
 Memories
 --------
@@ -408,3 +779,249 @@ Memories
 
 BIST inputs are tied inactive and A_DLY and B_DLY are tied to 1 in the
 wrappers. Read data goes from the macro pins straight into flip-flops.
+
+Floorplan
+---------
+
+The core is sized from the macros and the estimated standard-cell area.
+Utilization counts standard cells (no fill or decap) plus macros over the
+core area, measured on the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - accumulator macros, 4 x 685.49 x 219.77 um
+     - 0.603 mm2
+   * - map macros, 2 x 784.48 x 191.34 um
+     - 0.300 mm2
+   * - all macros
+     - 0.903 mm2
+   * - standard cells after scan, clock tree and repair (estimate)
+     - 0.58 mm2
+   * - core area at 54%, (0.903 + 0.58) / 0.54
+     - 2.746 mm2
+   * - width at 1.6 to 1, sqrt(2.746 x 1.6)
+     - 2,096 um
+   * - height
+     - 1,310 um
+
+The flow rounds the outline to the site and row grid, which gives 2,096.16
+by 1,311.66 um. The cell area is measured again at RTL freeze, and the
+outline is derived again from it.
+
+The macros block Metal1 to Metal4, and all their pins lie on one long edge.
+Each accumulator bank is a sandwich. Word 0 stands against the north edge
+with its pins down (R0), and word 1 lies below it mirrored with its pins up
+(MX), so that bit i of both macros is in line across the channel between
+them. The channel is 150 um, which the row grid makes 150.67 um between the
+macro edges, and it holds that bank's loop logic. Bank 0 stands in the
+north-west corner and bank 1 in the north-east corner, so each channel opens
+toward the centre. A bank is 590 um tall.
+
+The north pins lie in the 725 um gap between the banks. After the 10 um
+macro halos the span is 705 um, which gives the 97 point and map pins a
+pitch of about 7.3 um. The intake and the map port's end registers sit
+below them. The two map macros stand side by side on the south edge, pins
+up (MX), with their halos touching so that no dead-end channel opens between
+them. Together they are 1,589 um wide and centred, 254 um from each side.
+The west pins (APB, clocks, resets and scan, 104 in all) lie between the map
+macros' row and bank 0, over about 507 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - holds
+   * - north centre
+     - point and map pins, intake, map port end registers
+   * - bank channels
+     - read data flip-flops, bypass select, adders and write data, with the
+       forwarding compares at the channel mouth
+   * - centre, 527 um between the banks and the map macros
+     - window, solver, merge control
+   * - south
+     - map macros, merge datapath
+   * - west, below bank 0
+     - APB, clock and reset pins, registers, scan pins
+
+Rows are cut back by the 10 um halo around every macro. Each channel carries
+a soft placement blockage at 60% density, because it also has about 176
+driven and 512 tied macro pins to route. The tie cells are shared along
+each bus. Signals route on Metal1 to Metal5. The north pins are on Metal4
+and the west pins on Metal3.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 15 35
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - use
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - one row
+     - rails along the cell rows
+   * - Metal5
+     - horizontal
+     - 2.2 um
+     - 75.6 um a pair
+     - core straps, placed between the rails clear of the via stacks
+   * - TopMetal1
+     - vertical
+     - 4.0 um
+     - 75.6 um a pair
+     - core straps, which are the block's supply pins
+   * - Metal5 over a macro
+     - horizontal
+     - 4.0 um
+     - 40 um a pair
+     - straps across the array, on the macro's Metal4 supply pins
+   * - Metal5 over a macro
+     - horizontal
+     - 8.0 um
+     - one
+     - VDD strap inside the band next to the pin edge
+   * - TopMetal2
+     -
+     -
+     -
+     - nothing, the layer belongs to the chip
+
+The TopMetal1 straps connect down to the Metal1 rails and to the Metal5
+straps. Over each macro a grid of its own puts Metal5 across the macro's
+Metal4 supply pins and connects it up to TopMetal1. Next to the pin edge
+(47 um on the two-port macros, 39 um on the map macros) VDD! is the only
+supply pin, so each macro grid puts one VDD strap inside that band, found
+from the macro's LEF. A mirrored macro has its band at the top, hence one
+grid for each orientation. Every strap is under 5 um wide, so the kit's
+wide-metal spacing rules never apply to the grid. About 27 TopMetal1 pairs
+cross the block.
+
+Timing budgets and margins
+--------------------------
+
+The macro figures below are from the kit's Liberty models at the slow
+(1.08 V, 125 C) and fast (1.32 V, -55 C) corners. They vary with input slew and output load
+over the ranges given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - macro figure
+     - slow
+     - fast
+   * - A_CLK to A_DOUT, two-port
+     - 6.56 to 6.86 ns
+     - 2.39 to 2.51 ns
+   * - A_CLK to A_DOUT, map
+     - 6.42 to 6.73 ns
+     - 2.35 to 2.48 ns
+   * - data and bit-mask setup
+     - -1.08 to -0.38 ns
+     - -0.36 to 0.01 ns
+   * - data and bit-mask hold
+     - 0.50 to 1.20 ns
+     - 0.10 to 0.46 ns
+   * - address setup
+     - -1.27 to -0.20 ns
+     - -0.54 to 0.07 ns
+   * - address hold
+     - 0.31 to 1.38 ns
+     - 0.03 to 0.64 ns
+
+The clock tree delivers the accumulators' A_CLK pins and the map macros'
+clock pins early, by 0.3 to 0.5 ns at the slow corner against the registers
+around them. This gains time on the read path and helps hold at the macro
+inputs. B_CLK is advanced only as far as hold on B_DIN at the fast corner
+needs, because the accumulate loop ends at B_DIN and loses whatever B_CLK
+gains. At the fast corner the advance shrinks to about 0.15 to 0.25 ns.
+
+The read path runs from a macro's clock pin to the flip-flop that captures its
+data.
+
+.. list-table:: Read path at the slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - clock period
+     - 8.62
+   * - setup uncertainty
+     - -0.26
+   * - A_CLK advance, least
+     - +0.30
+   * - A_CLK to A_DOUT, two-port, worst
+     - -6.86
+   * - 5% late derate on the macro
+     - -0.33
+   * - flip-flop setup
+     - -0.21
+   * - left for the wire from A_DOUT to the flip-flop
+     - 1.26
+
+The map macros leave 1.38 ns. The capture flip-flops therefore sit at the
+pins, in the bank channels and along the map macros' pin edge.
+
+The accumulate loop starts at the registered read data and the registered
+selects at edge k+1 and ends at B_DIN for edge k+2. It holds the 3-to-1
+select, the 26-bit add and the saturation select, which runs beside the adds
+and steers only the last mux. The forwarding compares are made a cycle
+earlier and are not in it. No pipelining can shorten it, so it is the
+block's critical path.
+
+.. list-table:: Accumulate loop at the slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - clock period
+     - 8.62
+   * - setup uncertainty
+     - -0.26
+   * - B_DIN setup, least negative
+     - +0.38
+   * - B_CLK advance, planned at most
+     - -0.20
+   * - 5% late derate on about 6 ns of path
+     - -0.30
+   * - left for clock to output, select, add, saturation select and wire
+     - 8.24
+
+The accumulator's unit netlist, timed alone at the slow corner with ideal
+clocks and no wires, reaches B_DIN[31] at 5.74 ns. Of that, 1.08 ns is the
+select register driving 64 loads before any buffering. That leaves about
+2.5 ns for buffering and the wires across the 150 um channel, where bit i of
+the read data, the adder and B_DIN are in line. The figure is an estimate
+until the routed database is timed.
+
+Hold at the macro inputs sets most of the hold buffers. The delay to add on a
+path is the macro's hold plus the hold uncertainty, less the clock advance
+and the launching flip-flop's clock to output (0.27 ns slow, 0.12 ns fast).
+At the slow corner that is up to 1.38 + 0.04 - 0.30 - 0.27 = 0.85 ns on an
+address bit, and at the fast corner up to 0.64 + 0.04 - 0.15 - 0.12 = 0.41
+ns. One ``sg13g2_dlygate4sd3_1`` gives 0.54 ns slow and 0.24 ns fast, so a
+bit needs at most two. The macros have 488 driven inputs (52 on each
+accumulator macro, 140 on each map macro). At two delay cells of 16.33 um2
+each that is about 15,900 um2, 2.7% of the standard-cell area, against the
+ceiling of 8%. The flight stepping's 60 ps adds 20 ps to each of these
+figures. Hold repair is kept to paths with setup to spare, and the loop's
+high bits are checked again after it.
+
+Static IR drop must stay within 3% per rail at the cells, and the drops of
+the chip's grid and the block's grid add there. We give the block 1.5%,
+measured from its TopMetal1 pins to the cell rails, and leave 1.5% for the
+chip's network down to those pins. The sign-off run measures the block's
+share with the activity of the bench workload.
