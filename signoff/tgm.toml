@@ -1,0 +1,46 @@
+# Terrain goodness map builder, engineering-model stepping
+include = "signoff/tgm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/tgm/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/tgm/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tgm/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tgm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tgm_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through tgm_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request", "u_regs.u_core.config_ack", "u_regs.u_core.status_request", "u_regs.status_ack", "u_core_reset_sync.stage2"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, and the core reset level for the register side, each through a two-stage tgm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_*", "u_regs.u_core.status_hold_*"]
+reason = "holding registers stay still while their request is up, and the receiving registers load only on the synchronized request"
