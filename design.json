@@ -48,15 +48,28 @@
   "bench": {
     "top": "tgm_tb",
     "files": [
+      "tb/tgm_tb_pkg.sv",
       "tb/tgm_tb.sv"
     ],
+    "timescale": "1ns/1ps",
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=edges",
+      "+test=solver",
+      "+test=motion",
+      "+test=wrap",
+      "+test=swap",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets +seed=1",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

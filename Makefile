@@ -1,0 +1,32 @@
+# Terrain goodness map builder: build, flow and sign-off entry points
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/tgm.toml
+
+.PHONY: test ci-signoff vectors-check bench lint early clean
+
+test: vectors-check ci-signoff place check-floorplan check-floorplan-cases early
+
+# Reference model and scenario files
+vectors-check:
+	$(PYTHON) tests/cases/gen_vectors.py --check
+
+# RTL bench, mutants
+ci-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module tgm $(shell $(PYTHON) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+
+include flow/flow.mk
+
+# Constraints and taps on the placed database
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,10 @@
+# Signal layers and global-route capacity
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal1 is mostly taken by the cells' pins and rails, and a crowded Metal2
+# slows detailed routing, so the lower layers give up more capacity.
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
