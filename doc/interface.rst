@@ -283,6 +283,13 @@ error. An access to an address not in the table completes with
 ``apb_pslverr`` high, reads zero and changes nothing. Every access completes
 without a wait state once ``apb_pready`` is high.
 
+``apb_pslverr`` is low from an APB reset until the first access after it. In
+each access it is set at the edge that ends the setup phase, high for an
+address not in the table and low otherwise, and it keeps that value after the
+access until the setup phase of the next access ends. An access that waits
+for ``apb_pready`` after a reset has its value in place by the edge at which
+it completes.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 18 8 24 40
@@ -436,6 +443,10 @@ for frame n:
   for an earlier map.
 * A value still outstanding when the last point of frame n is taken is used
   for map n or map n+1. Which one is free.
+* The values that one transfer carries are first used by the same map. A
+  threshold and a ``MOTION`` increment written while one transfer is
+  outstanding therefore go with the next transfer and take effect together,
+  never the threshold for map n and the motion for map n+1.
 
 Where requests meet
 -------------------

@@ -3,7 +3,7 @@
 // scores are merged into the shifted prior map. The planner reads the
 // finished map, and software sets thresholds and motion over APB.
 module tgm #(
-  parameter int SOLVER_MACS = 2
+  parameter int SOLVER_MACS = 1
 ) (
   input  logic        clk_core,
   input  logic        clk_apb,

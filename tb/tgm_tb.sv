@@ -14,6 +14,10 @@ module tgm_tb;
   localparam real WATCHDOG_NS = 80.0e6;
   localparam real ALONE_STEP_NS = 7.3;
   localparam real BOTH_STEP_NS = 14.3;
+  // Delay of the last point after the first write of the arrival test. The transfer meets the sweep start near 125 ns.
+  localparam real ARRIVAL_FIRST_NS = 40.0;
+  localparam real ARRIVAL_STEP_NS = 5.0;
+  localparam int ARRIVAL_STEPS = 32;
 
   // Clocks and resets
   real core_period = 8.62;
@@ -563,11 +567,26 @@ module tgm_tb;
     apb_pwdata <= random_word();
   endfunction
 
+  // Values apb_pslverr may have in this cycle, bit v for value v
+  logic [1:0] error_allowed = 2'b01;
+
   always @(posedge clk_apb) begin : apb_master
     if (judging) begin
-      if ($isunknown({apb_pready, apb_irq})) fail("APB control output unknown");
+      if ($isunknown({apb_pready, apb_irq, apb_pslverr})) fail("APB control output unknown");
       else if (!rst_apb_n && apb_pready) fail("apb_pready high during APB reset");
       else if (rst_apb_n && apb_release_age >= 3 && !apb_pready) fail("apb_pready low outside APB reset (wait state)");
+      if (!rst_apb_n && apb_pslverr === 1'b1) fail("apb_pslverr high during APB reset");
+      else if (rst_apb_n && !$isunknown(apb_pslverr) && !error_allowed[apb_pslverr])
+        fail(apb_pslverr ? "apb_pslverr high with no access to an unmapped address since the APB reset or the last mapped access"
+                         : "apb_pslverr fell before the setup phase of the access after one to an unmapped address");
+    end
+
+    // Error flag sampled in each setup phase. Before apb_pready rises the register side may still be in reset, so either value stands.
+    if (!rst_apb_n) error_allowed = 2'b01;
+    else if (apb_psel && !(apb_penable && apb_pready)) begin
+      logic [1:0] error_now;
+      error_now = register_mapped(apb_paddr) ? 2'b01 : 2'b10;
+      error_allowed = apb_pready ? error_now : error_allowed | error_now;
     end
 
     if (!rst_apb_n) begin
@@ -1069,6 +1088,17 @@ module tgm_tb;
     points.push_back(point_in_cell(16, 16, 400, 1));
   endtask
 
+  // A ramp whose slope grows along x, so that the tilt limit splits its cells
+  task automatic ramp_frame(output point_t points [$]);
+    points.delete();
+    for (int i = 0; i < 1200; i++) begin
+      int row = 6 + i / 60;
+      int column = 6 + (i / 3) % 20;
+      points.push_back(point_in_cell(row, column, 400 + 3 * (column - 6) * (column - 6) / 10 + random_below(3)));
+    end
+    points[$].last = 1;
+  endtask
+
   // Random points, a few outside the grid, with random idle cycles
   task automatic random_frame(int count, output point_t points [$]);
     int slope_x = random_range(-120, 120);
@@ -1172,6 +1202,9 @@ module tgm_tb;
     scenario s;
     point_t points [$];
     point_t second [$];
+    point_t body [$];
+    point_t ending [$];
+    int arrived_late = 0;
     settings earlier;
     settings later;
     logic [31:0] motion;
@@ -1261,6 +1294,78 @@ module tgm_tb;
     later.dy = -28;
     frame_of(s, 2, points);
     play_points(points, later, "motion saturated before it was sent");
+
+    // One transfer carries a threshold and a motion increment, and arrives in small steps across the sweep start
+    ramp_frame(points);
+    body = points[0:$-1];
+    ending.delete();
+    ending.push_back(points[$]);
+    later = registers.copy();
+    later.tilt_limit = 32'h0000_0300;
+    later.rough_limit = 32'h0000_0400;
+    later.step_limit = 40;
+    later.min_points = 3;
+    later.decay = 1;
+    write_settings(later);
+    wait_config_taken();
+    for (int step = 0; step < ARRIVAL_STEPS; step++) begin
+      settings present = registers.copy();
+      settings updated = registers.copy();
+      settings split;
+      logic [31:0] tilt = step % 2 ? 32'h0000_0300 : 32'h0000_0080;
+      logic [31:0] increment = step % 2 ? 32'h0000_FFFF : 32'h0000_0101;
+      real delay = ARRIVAL_FIRST_NS + step * ARRIVAL_STEP_NS;
+      map_image made;
+      map_image moved;
+      int index = frames_ended;
+      int tag;
+
+      updated.write(REG_TILT_LIMIT, tilt);
+      updated.write(REG_MOTION, increment);
+      split = updated.copy();
+      split.dx = present.dx;
+      split.dy = present.dy;
+      reference.clear();
+      foreach (points[i]) reference.add(points[i]);
+      made = reference.build(finished_map, present, 1'b0);
+      moved = reference.build(finished_map, updated, 1'b0);
+      begin
+        map_image mixture = reference.build(finished_map, split, 1'b0);
+        int threshold_cells = compare_maps(mixture, made, "", 0);
+        int motion_cells = compare_maps(mixture, moved, "", 0);
+        if (threshold_cells < 20 || motion_cells < 20)
+          fail($sformatf("a map with the new threshold and the old motion differs in only %0d and %0d cells, so the test is blind", threshold_cells, motion_cells));
+      end
+      expect_map(made, moved);
+
+      // The harmless DECAY write starts a transfer, so the two writes behind it go together in the next one
+      queue_points(body, 0);
+      while (point_queue.size() > 0) @(posedge clk_core);
+      tag = apb_post(1, REG_DECAY, present.decay);
+      void'(apb_post(1, REG_MOTION, increment));
+      void'(apb_post(1, REG_TILT_LIMIT, tilt));
+      while (apb_completed <= tag) @(posedge clk_apb);
+      #(delay);
+      queue_points(ending, 0);
+      wait_frames(index + 1);
+      wait_config_taken();
+      wait_map(-1, seq);
+      read_map();
+      maps_checked = index + 1;
+
+      registers.tilt_limit = tilt;
+      registers.dx = 0;
+      registers.dy = 0;
+      if (epoch_main_live[maps_seen]) begin
+        finished_map = made;
+        registers.write(REG_MOTION, increment);
+        arrived_late++;
+      end else begin
+        finished_map = moved;
+      end
+    end
+    note($sformatf("threshold and motion of one transfer used by the map at its sweep start in %0d of %0d steps", ARRIVAL_STEPS - arrived_late, ARRIVAL_STEPS));
+    if (arrived_late == 0 || arrived_late == ARRIVAL_STEPS) fail("the transfer never arrived on both sides of the sweep start");
 
     // Motion of 31 and 32 cells, from the model's files
     s = load_scenario("tests/cases/motion_far.vec");
@@ -1527,13 +1632,15 @@ module tgm_tb;
     if (s == null || terrain == null) return;
     play(s, 0, 0);
 
-    // Reset in the setup and in the access phase of a write
-    for (int phase = 0; phase < 2; phase++) begin
+    // Reset in the setup and in the access phase of a write, to a register and to an unmapped address. The read ahead of each write leaves apb_pslverr high.
+    for (int phase = 0; phase < 4; phase++) begin
       int tags [6];
       bit lost;
-      void'(apb_post(1, REG_TILT_LIMIT, 32'h0000_1234));
+      logic [11:0] target = phase < 2 ? REG_TILT_LIMIT : 12'h100;
+      void'(apb_post(0, 12'h038));
+      void'(apb_post(1, target, 32'h0000_1234));
       do @(negedge clk_apb);
-      while (!(apb_psel && apb_pwrite && apb_paddr == REG_TILT_LIMIT && apb_penable == phase[0]));
+      while (!(apb_psel && apb_pwrite && apb_paddr == target && apb_penable == phase[0]));
       fork
         pulse_resets(0, 1);
         begin
@@ -1589,6 +1696,7 @@ module tgm_tb;
       int index = frames_ended;
       int swap_seq = last_seq + 1;
       longint aim = sweep_last + (shot - 2) * 25;
+      longint ended;
       map_image made;
       reference.clear();
       frame_of(terrain, shot, points);
@@ -1597,18 +1705,21 @@ module tgm_tb;
       expect_map(made);
       queue_points(points, 1);
       wait_frames(index + 1);
-      while (core_cycle < end_cycles[$] + aim) @(posedge clk_core);
+
+      // Keep the frame end, because the interrupt of a map that completes before the reset takes it off end_cycles
+      ended = end_cycles[$];
+      while (core_cycle < ended + aim) @(posedge clk_core);
       pulse_resets(0, 1);
       while (epoch_now <= index) begin
         read_map_cell(random_below(CELLS));
-        if (core_cycle > end_cycles[$] + MAP_TIMEOUT_CYCLES) begin
+        if (core_cycle > ended + MAP_TIMEOUT_CYCLES) begin
           fail("map never swapped after an APB reset near the swap");
           finish_run();
         end
       end
       wait_config_taken();
       enable_irq();
-      void'(end_cycles.pop_front());
+      if (end_cycles.size() > 0 && end_cycles[0] == ended) void'(end_cycles.pop_front());
       maps_seen++;
       epoch_floor = maps_seen;
       if (epoch_parity[maps_seen] != (swap_seq & 1)) fail($sformatf("map %0d carries parity %0d", maps_seen, epoch_parity[maps_seen]));
@@ -1827,6 +1938,14 @@ module tgm_tb;
     expect_register(REG_TILT_LIMIT, 32'h800, 32'hFFFF_FFFF, "TILT_LIMIT after unmapped writes");
     expect_register(REG_DECAY, 32'h1, 32'hFFFF_FFFF, "DECAY after unmapped writes");
     wait_config_taken();
+
+    // APB reset while apb_pslverr still holds an error
+    apb_read(unmapped[random_below(6)], value);
+    wait_apb(random_below(4));
+    #(random_below(20));
+    pulse_resets(0, 1, 100.0, 100.0 + random_below(40));
+    wait_config_taken();
+    expect_register(REG_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE after an APB reset");
 
     // Unsent motion reads back while the first transfer is still outstanding
     tags[0] = apb_post(1, REG_MOTION, 32'h0000_0302);
