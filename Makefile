@@ -23,6 +23,7 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module tgm $(shell $(PYTHON) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # Constraints and taps on the placed database
 early: place
@@ -30,3 +31,10 @@ early: place
 
 clean:
 	rm -rf build/*
+
+# Supply feed points for the IR-drop run, from the grid of the given database
+POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb
+power-sources:
+	mkdir -p build/power
+	cd build/power && POWER_ODB=$(abspath $(POWER_ODB)) POWER_TOML=$(CURDIR)/signoff/tgm_power.toml \
+	  openroad -exit -no_init $(CURDIR)/scripts/power_sources.tcl

@@ -1,5 +1,5 @@
 # Terrain goodness map builder, engineering-model stepping
-include = "signoff/tgm.limits.toml"
+include = ["signoff/tgm.limits.toml", "signoff/tgm_power.toml"]
 design = "design.json"
 patience = 4
 
