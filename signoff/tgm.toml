@@ -44,3 +44,14 @@ reason = "four-phase request and acknowledge of the configuration and status tra
 scheme = "qualified"
 from = ["u_regs.hold_*", "u_regs.u_core.status_hold_*"]
 reason = "holding registers stay still while their request is up, and the receiving registers load only on the synchronized request"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and at most 16 bits wide, so the byte-address bits and the upper write-data half are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pt_data[0]", "pt_data[1]", "pt_data[2]", "pt_data[16]", "pt_data[17]", "pt_data[18]", "pt_data[32]"]
+reason = "binning divides the offset x and y by 200 and z by 10, which the intake does as a shift by 3 (and by 1) followed by an exact division by 25 (and 5), so these low bits cannot change a cell or a height code"
