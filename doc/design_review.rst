@@ -94,23 +94,26 @@ rows S1 to S3 from a second one.
      - minor
      - A_CLK early by the full amount, B_CLK only as far as B_DIN hold
        needs, saturation counted in the loop.
-     - routed timing of the loop and read paths (open)
+     - route trial 1: loop into B_DIN +1.77 ns and read paths +1.39 ns at
+       the slow corner, A_CLK 0.37 to 0.41 ns early
    * - R12
      - Uniform Metal5 straps can miss the VDD! band of a macro.
      - minor
      - The macro grid puts a VDD strap inside each macro's VDD! band.
-     - ``macros`` and ``grid`` checks of the sign-off run
+     - ``macros`` and ``grid`` checks of sign-off run 1, both passed
    * - R13
      - Each bank channel carries about 176 driven and 512 tied macro pins.
      - minor
      - Channel budget counts them, tie cells shared along each bus.
-     - global-route congestion map of the channels (open)
+     - route trial 1: channels at 67% of capacity, mouths at 77%, no tile
+       over 100% (``runs/route_trial_1_congestion.png``)
    * - R14
      - Hold repair can land on the loop's high bits at the fast corner.
      - minor
      - Hold fixes kept to paths with setup to spare, high bits checked after
        repair.
-     - fast-corner hold report after repair (open)
+     - route trial 1: 7 delay cells on B_DIN[31:24] and three bits still
+       short by 0.02 ns at the fast corner (open, see ``signoff/pending``)
    * - R15
      - Motion of 32 cells or more wraps into the grid when formed at 5 bits.
      - minor

@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner for
+setup and at the fast corner for hold, in ns. Area is the standard-cell area
+in um2, without fill, decap or macros. A dash means the stage did not reach
+that figure. Records of each run are beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 9 9 9 9 9 17
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - ``sizing`` macs1
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 458,851
+   * - ``sizing`` macs2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 539,186
+   * - ``sizing`` macs3
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 624,533
+   * - ``place_trial_1`` pass 1 (2 units)
+     - global placement
+     - +0.95
+     - 0
+     - -
+     - 0
+     - -
+     - 653,859
+   * - ``place_trial_1`` pass 2 (2 units)
+     - global placement
+     - +1.00
+     - 0
+     - -
+     - 0
+     - -
+     - 654,276
+   * - ``place_trial_1`` pass 3 (2 units)
+     - global placement
+     - +1.07
+     - 0
+     - -
+     - 0
+     - -
+     - 647,815
+   * - ``route_trial_1`` (1 unit)
+     - GDS
+     - +0.747
+     - 0
+     - -0.094
+     - 0
+     - 0
+     - 591,211
+   * - ``signoff_run_1`` on route trial 1
+     - sign-off
+     - +0.747
+     - 0
+     - -0.094
+     - 0
+     - 0
+     - 591,211
