@@ -1,0 +1,107 @@
+# Phenakite-TGM: terrain goodness map builder
+
+`tgm` turns each stereo frame's range points into a 32 by 32 hazard map
+around the rover. Points arrive one per cycle at 116 MHz and are binned into
+20 cm cells whose moments are accumulated in four two-port SRAMs. After the
+frame a sweep fits a least-squares plane to every 5 by 5 cell patch, scores
+tilt, roughness and step, and merges the score into the previous map shifted
+by the rover's motion. The finished map ping-pongs between two single-port
+SRAMs and is read by the path planner over its own valid/ready port. Software
+sets thresholds and motion over APB on a second, asynchronous clock.
+
+The block is one flat level in IHP SG13G2 with six SRAM macros, taken from
+RTL to GDS with OpenROAD-flow-scripts and the team's own floorplan, grid,
+scan and clock scripts.
+
+![routed layout of route trial 1](runs/layout.png)
+
+Routed layout from route trial 1: the accumulator banks in the north corners, the map macros on the south edge, the logic between them.
+
+**Status: not signed off.** See "Open items" below.
+
+## Targets and results
+
+Figures from sign-off run 1 on route trial 1 (`runs/signoff_run_1.rst`),
+unless another run is named.
+
+| target | required | measured | status |
+|---|---|---|---|
+| core clock, slow corner (1.08 V, 125 C) | 8.62 ns, setup slack >= 0 | +0.747 ns | met |
+| APB clock | 20 ns | met (in the setup figure above) | met |
+| scan shift | 40 ns both clocks | +23.68 ns setup | met |
+| hold, slow and fast corners, 40 ps uncertainty | >= 0 | -0.094 ns (5 endpoints) | open |
+| data-net transition | <= 1.2 ns | 176.7 ns on the unbuffered scan enable | open |
+| fanout | <= 8 | 16 at four clock roots | open |
+| hold buffers | < 8% of cell area | 0.59% (`make check-final`) | met |
+| utilisation | about 54% | 53.67% | met |
+| aspect ratio | about 1.6 | 1.599 | met |
+| port budgets, point / map / APB | 3.45 / 4.3 / 9 ns | in the SDC, timed, no miss | met |
+| pins | north: point and map ports in pin-order file; west: APB, clocks, resets, scan | in order (`make check-final`) | met |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required (`make check-final`) | met |
+| static IR drop | <= 3% per rail | 0.046% (assumed chip feed points) | met, estimate |
+| intake throughput | >= 1 point per cycle | 1.0 | met |
+| sweep time | <= 1.06 x 1,024 x 24 cycles | 25,697 cycles, ratio 1.046 | met |
+| cells | about 31,000 | 30,009 at synthesis, 36,996 placed with scan and repair | met |
+| DRC, LVS | clean | clean | met |
+| antennas | none | 8 nets over a ratio of 200 | open |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.6%; 28 of 30 and 20 of 20 | met |
+
+SRAM timing and power come from the kit's Liberty views, so the macro path
+and power figures are estimates. The IR-drop figure assumes chip TopMetal2
+straps every 200 um per net (`scripts/power_sources.tcl`).
+
+## Open items
+
+The sign-off command gives SIGNOFF FAIL on route trial 1, and the misses
+stand in `signoff/pending` with their figures:
+
+- `electrical`: the scan enable was left unbuffered because the flow held it
+  constant, and four clock roots drive 16 loads. The flow now leaves the scan
+  enable free and splits those roots. A routed database with these changes
+  has not been made yet.
+- `slack`: hold misses by up to 0.094 ns on five endpoints. The flow's hold
+  margin is raised to 0.10 ns.
+- `antenna`: eight nets over the ratio of 200.
+- Own four-state check: Icarus cannot build the solver RTL, and on the
+  final netlist four scan chains end on flip-flops without a reset, so
+  `scan_out` is unknown after reset.
+- The locked limits plan 62,000 cells where the specification says about
+  31,000. Both are listed, and the design is held to 31,000.
+
+RTL freeze is not declared yet, because the Icarus fix touches the solver
+RTL. The flight-stepping ECO has not been started.
+
+## Layout of the repository
+
+| path | contents |
+|---|---|
+| `doc/` | specification, interface description, design review, integration notes |
+| `model/` | bit-exact reference model (Python) |
+| `rtl/` | SystemVerilog, one module per file, top `tgm` |
+| `tb/` | self-checking top-level testbench |
+| `tests/cases/` | scenario vectors from the model, and the bad inputs of the own checks |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS configuration and the team's hooks |
+| `scripts/` | own checks and measurement scripts |
+| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `runs/` | table of runs and records of the runs that decided something |
+
+## Tools
+
+The project needs the tools installed on this machine: the `signoff`
+command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
+with its Python module (`$PYTHON_EXE`), Python 3.11 and the IHP SG13G2 kit in
+`$PDK_ROOT`. The reference model uses only the Python standard library.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make test` | the CI set: scenario files against the model, sign-off of lock, design, bench and mutants, the flow through global placement, the floorplan check and its bad inputs, early sign-off on the placed database |
+| `make bench` | the testbench on the RTL through the sign-off command |
+| `make place` | synthesis, floorplan, scan swap and stitch, placement |
+| `make signoff` | every stage to GDS, the full sign-off run and the own checks |
+
+`build/` holds every result and is never committed. CI runs `.ci/run`, which
+calls `make test`.
