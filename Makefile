@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tgm.toml
 
-.PHONY: test ci-signoff vectors-check bench lint early clean
+.PHONY: test ci-signoff vectors-check bench lint early power-sources signoff clean
 
 test: vectors-check ci-signoff place check-floorplan check-floorplan-cases early
 
@@ -12,9 +12,9 @@ test: vectors-check ci-signoff place check-floorplan check-floorplan-cases early
 vectors-check:
 	$(PYTHON) tests/cases/gen_vectors.py --check
 
-# RTL bench, mutants
+# RTL bench, coverage, mutants
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
@@ -38,3 +38,11 @@ power-sources:
 	mkdir -p build/power
 	cd build/power && POWER_ODB=$(abspath $(POWER_ODB)) POWER_TOML=$(CURDIR)/signoff/tgm_power.toml \
 	  openroad -exit -no_init $(CURDIR)/scripts/power_sources.tcl
+
+# Every stage to GDS, the whole sign-off run, then the own checks
+signoff: gds
+	$(MAKE) power-sources
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/tgm || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
