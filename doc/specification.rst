@@ -753,8 +753,9 @@ Scan is full scan with eight chains. The flow replaces each flip-flop by its
 scan twin after the floorplan and stitches the chains after placement, by
 position. Chains 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the
 ``clk_apb`` ones, so no chain changes clock, and no chain ends on a
-synchronizer's first stage. ``scan_in[i]`` and ``scan_out[i]`` are the ends
-of chain i. In shift mode both clocks run at 40 ns with ``scan_mode`` and
+synchronizer's first stage. Each chain ends on a flip-flop that the
+functional reset clears, so ``scan_out`` is known after reset in functional
+mode. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. In shift mode both clocks run at 40 ns with ``scan_mode`` and
 ``scan_en`` high. The chain lengths are known only after stitching, and the
 flow reports them.
 

@@ -79,6 +79,27 @@ proc ::scan::clock_port {iterm} {
     }
 }
 
+# Whether the flip-flop's reset comes from a reset synchronizer, through
+# buffers, rather than from a tie cell
+proc ::scan::cleared_by_reset {flop} {
+    set iterm [$flop findITerm RESET_B]
+    while {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set source [driver $net]
+        if {$source eq "NULL"} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|clkbuf)} [cell $source]]} {
+            return [string match *_reset_sync/* [[$source getInst] getName]]
+        }
+        set iterm [[$source getInst] findITerm A]
+    }
+    return 0
+}
+
 # A port buffer just inside the core, where detailed placement legalizes it
 proc ::scan::port_buffer {bterm input output} {
     set block [ord::get_db_block]
@@ -229,13 +250,24 @@ proc ::scan::stitch_chains {} {
         set downward [expr {[[$in getBBox] yCenter] > [[$out getBBox] yCenter]}]
         set order [serpentine $flops $downward]
 
-        # A synchronizer flip-flop must not drive the scan output
-        set last [lindex $order end]
-        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-            if {![string match *_sync/* [[lindex $order $index] getName]]} {
-                set last [lindex $order $index]
-                break
+        # The scan output must be known after a functional reset, so the
+        # chain ends on the nearest flip-flop that the reset clears. A
+        # synchronizer flip-flop must not drive it.
+        lassign [[lindex $order end] getLocation] end_x end_y
+        set last ""
+        foreach flop $order {
+            if {[string match *_sync/* [$flop getName]] || ![cleared_by_reset $flop]} {
+                continue
             }
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$last eq "" || $distance < $nearest} {
+                set last $flop
+                set nearest $distance
+            }
+        }
+        if {$last eq ""} {
+            utl::error FLW 954 "Scan chain $chain has no flip-flop that the reset clears."
         }
         set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
 

@@ -57,16 +57,25 @@ module tgm_solver #(
   localparam int OP_ROUGH = 13;
   localparam int OPS = 14;
 
-  // Issue cycle of each operation's first product, counted from the cycle the patch is taken
-  localparam int START_ONE [OPS] = '{3, 9, 11, 7, 1, 5, 16, 18, 20, 38, 39, 47, 49, 65};
-  localparam int START_TWO [OPS] = '{1, 1, 3, 3, 5, 5, 9, 11, 13, 24, 24, 30, 31, 39};
-  localparam int START_THREE [OPS] = '{1, 1, 1, 3, 3, 3, 7, 11, 9, 22, 22, 27, 27, 33};
-  localparam int UNIT_ONE [OPS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-  localparam int UNIT_TWO [OPS] = '{0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1, 1, 0, 0};
-  localparam int UNIT_THREE [OPS] = '{2, 1, 0, 1, 2, 0, 0, 1, 2, 1, 2, 0, 1, 0};
+  // Issue cycle of each operation's first product, counted from the cycle the patch is taken, and its unit.
+  // The tables are flat vectors with OP_A in the top bits, because Icarus rejects array parameters.
+  localparam bit [7 * OPS - 1:0] START_ONE = {7'd3, 7'd9, 7'd11, 7'd7, 7'd1, 7'd5, 7'd16, 7'd18, 7'd20, 7'd38, 7'd39, 7'd47, 7'd49, 7'd65};
+  localparam bit [7 * OPS - 1:0] START_TWO = {7'd1, 7'd1, 7'd3, 7'd3, 7'd5, 7'd5, 7'd9, 7'd11, 7'd13, 7'd24, 7'd24, 7'd30, 7'd31, 7'd39};
+  localparam bit [7 * OPS - 1:0] START_THREE = {7'd1, 7'd1, 7'd1, 7'd3, 7'd3, 7'd3, 7'd7, 7'd11, 7'd9, 7'd22, 7'd22, 7'd27, 7'd27, 7'd33};
+  localparam bit [2 * OPS - 1:0] UNIT_ONE = {2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0, 2'd0};
+  localparam bit [2 * OPS - 1:0] UNIT_TWO = {2'd0, 2'd1, 2'd0, 2'd1, 2'd0, 2'd1, 2'd0, 2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd0, 2'd0};
+  localparam bit [2 * OPS - 1:0] UNIT_THREE = {2'd2, 2'd1, 2'd0, 2'd1, 2'd2, 2'd0, 2'd0, 2'd1, 2'd2, 2'd1, 2'd2, 2'd0, 2'd1, 2'd0};
 
-  localparam int START [OPS] = SOLVER_MACS == 1 ? START_ONE : SOLVER_MACS == 2 ? START_TWO : START_THREE;
-  localparam int UNIT [OPS] = SOLVER_MACS == 1 ? UNIT_ONE : SOLVER_MACS == 2 ? UNIT_TWO : UNIT_THREE;
+  localparam bit [7 * OPS - 1:0] START = SOLVER_MACS == 1 ? START_ONE : SOLVER_MACS == 2 ? START_TWO : START_THREE;
+  localparam bit [2 * OPS - 1:0] UNIT = SOLVER_MACS == 1 ? UNIT_ONE : SOLVER_MACS == 2 ? UNIT_TWO : UNIT_THREE;
+
+  function automatic int start_of(input int op);
+    return int'(START[7 * (OPS - 1 - op) +: 7]);
+  endfunction
+
+  function automatic int unit_of(input int op);
+    return int'(UNIT[2 * (OPS - 1 - op) +: 2]);
+  endfunction
 
   function automatic int products_of(input int op);
     return (op == OP_SLOPE_B || op == OP_SLOPE_C || op == OP_ROUGH) ? 1 : 2;
@@ -74,7 +83,7 @@ module tgm_solver #(
 
   // The last product reaches the accumulator 4 cycles after issue
   function automatic int capture_of(input int op);
-    return START[op] + products_of(op) + 3;
+    return start_of(op) + products_of(op) + 3;
   endfunction
 
   function automatic int age(input int read_time, input int visible_time);
@@ -83,7 +92,7 @@ module tgm_solver #(
 
   localparam int CAPTURE_D = capture_of(OP_D);
   localparam int CAPTURE_ROUGH = capture_of(OP_ROUGH);
-  localparam int LOAD_POINTS = START[OP_ROUGH] - 11;
+  localparam int LOAD_POINTS = start_of(OP_ROUGH) - 11;
   localparam int PLANE_SAMPLE = CAPTURE_D + 2;
   localparam int OUTPUT_AGE = age(CAPTURE_ROUGH, 1);
 
@@ -250,14 +259,14 @@ module tgm_solver #(
     term_a[OP_D][1] = 34'(value_c);
     term_b[OP_D][1] = value_c;
 
-    term_a[OP_PN][0] = p_history[age(START[OP_PN], VISIBLE_P)];
+    term_a[OP_PN][0] = p_history[age(start_of(OP_PN), VISIBLE_P)];
     term_b[OP_PN][0] = value_b;
-    term_a[OP_PN][1] = q_history[age(START[OP_PN] + 1, VISIBLE_Q)];
+    term_a[OP_PN][1] = q_history[age(start_of(OP_PN) + 1, VISIBLE_Q)];
     term_b[OP_PN][1] = value_c;
 
-    term_a[OP_QN][0] = q_history[age(START[OP_QN], VISIBLE_Q)];
+    term_a[OP_QN][0] = q_history[age(start_of(OP_QN), VISIBLE_Q)];
     term_b[OP_QN][0] = value_a;
-    term_a[OP_QN][1] = p_history[age(START[OP_QN] + 1, VISIBLE_P)];
+    term_a[OP_QN][1] = p_history[age(start_of(OP_QN) + 1, VISIBLE_P)];
     term_b[OP_QN][1] = value_c;
 
     term_a[OP_SLOPE_B][0] = value_pn;
@@ -275,9 +284,9 @@ module tgm_solver #(
     term_a[OP_TILT][1] = 34'(slope_c);
     term_b[OP_TILT][1] = 25'(slope_c);
 
-    term_a[OP_E][0] = p_history[age(START[OP_E], VISIBLE_P)];
+    term_a[OP_E][0] = p_history[age(start_of(OP_E), VISIBLE_P)];
     term_b[OP_E][0] = 25'(slope_b);
-    term_a[OP_E][1] = q_history[age(START[OP_E] + 1, VISIBLE_Q)];
+    term_a[OP_E][1] = q_history[age(start_of(OP_E) + 1, VISIBLE_Q)];
     term_b[OP_E][1] = 25'(slope_c);
 
     term_a[OP_ROUGH][0] = value_e;
@@ -296,7 +305,7 @@ module tgm_solver #(
       operand_issue[unit] = 1'b0;
       for (int op = 0; op < OPS; op++) begin
         for (int product = 0; product < 2; product++) begin
-          if (UNIT[op] == unit && product < products_of(op) && at(START[op] + product)) begin
+          if (unit_of(op) == unit && product < products_of(op) && at(start_of(op) + product)) begin
             operand_a[unit] = operand_a[unit] | term_a[op][product];
             operand_b[unit] = operand_b[unit] | term_b[op][product];
             operand_first[unit] = operand_first[unit] | product == 0;
@@ -325,24 +334,24 @@ module tgm_solver #(
   // Centred moments
   always_ff @(posedge clk) begin
     if (run && at(capture_of(OP_A))) begin
-      value_a <= accumulator[UNIT[OP_A]][24:0];
+      value_a <= accumulator[unit_of(OP_A)][24:0];
     end
     if (run && at(capture_of(OP_B))) begin
-      value_b <= accumulator[UNIT[OP_B]][24:0];
+      value_b <= accumulator[unit_of(OP_B)][24:0];
     end
     if (run && at(capture_of(OP_C))) begin
-      value_c <= accumulator[UNIT[OP_C]][24:0];
+      value_c <= accumulator[unit_of(OP_C)][24:0];
     end
     if (run && at(capture_of(OP_P))) begin
-      p_history[0] <= accumulator[UNIT[OP_P]][33:0];
+      p_history[0] <= accumulator[unit_of(OP_P)][33:0];
       p_history[1] <= p_history[0];
     end
     if (run && at(capture_of(OP_Q))) begin
-      q_history[0] <= accumulator[UNIT[OP_Q]][33:0];
+      q_history[0] <= accumulator[unit_of(OP_Q)][33:0];
       q_history[1] <= q_history[0];
     end
     if (run && at(capture_of(OP_R))) begin
-      r_history[0] <= accumulator[UNIT[OP_R]][39:8];
+      r_history[0] <= accumulator[unit_of(OP_R)][39:8];
       r_history[1] <= r_history[0];
     end
   end
@@ -353,7 +362,7 @@ module tgm_solver #(
     .rst_n             (rst_n),
     .run               (run),
     .load_determinant  (at(CAPTURE_D)),
-    .determinant       (accumulator[UNIT[OP_D]][47:0]),
+    .determinant       (accumulator[unit_of(OP_D)][47:0]),
     .load_points       (at(LOAD_POINTS)),
     .points            (tag_history[age(LOAD_POINTS, 1)][26:16]),
     .plane             (plane),
@@ -371,7 +380,7 @@ module tgm_solver #(
 
   // Normalised numerators, shift by t and saturate to 34 bits
   assign normalised_select = at(capture_of(OP_QN));
-  assign normalised_in = normalised_select ? accumulator[UNIT[OP_QN]] : accumulator[UNIT[OP_PN]];
+  assign normalised_in = normalised_select ? accumulator[unit_of(OP_QN)] : accumulator[unit_of(OP_PN)];
   assign normalised_amount = 6'(determinant_shift + 7'sd15);
   assign normalised_wide = signed'({normalised_in, 15'd0}) >>> normalised_amount;
 
@@ -395,8 +404,8 @@ module tgm_solver #(
   end
 
   // Slopes
-  assign slope_b_wide = accumulator[UNIT[OP_SLOPE_B]][59:23];
-  assign slope_c_wide = accumulator[UNIT[OP_SLOPE_C]][59:23];
+  assign slope_b_wide = accumulator[unit_of(OP_SLOPE_B)][59:23];
+  assign slope_c_wide = accumulator[unit_of(OP_SLOPE_C)][59:23];
 
   always_ff @(posedge clk) begin
     if (run && at(capture_of(OP_SLOPE_B))) begin
@@ -424,11 +433,11 @@ module tgm_solver #(
   end
 
   // Tilt and residual
-  assign residual = 46'(r_history[age(capture_of(OP_E), VISIBLE_R)]) - 46'(signed'(accumulator[UNIT[OP_E]][59:16]));
+  assign residual = 46'(r_history[age(capture_of(OP_E), VISIBLE_R)]) - 46'(signed'(accumulator[unit_of(OP_E)][59:16]));
 
   always_ff @(posedge clk) begin
     if (run && at(capture_of(OP_TILT))) begin
-      value_tilt <= accumulator[UNIT[OP_TILT]][59:44] != '0 ? '1 : accumulator[UNIT[OP_TILT]][43:12];
+      value_tilt <= accumulator[unit_of(OP_TILT)][59:44] != '0 ? '1 : accumulator[unit_of(OP_TILT)][43:12];
     end
     if (run && at(capture_of(OP_E))) begin
       value_e <= residual < 0 ? '0 : residual[33:0];
@@ -437,7 +446,7 @@ module tgm_solver #(
 
   // Roughness
   assign rough_amount = 5'(points_shift + 7'sd19);
-  assign rough_wide = accumulator[UNIT[OP_ROUGH]] >> rough_amount;
+  assign rough_wide = accumulator[unit_of(OP_ROUGH)] >> rough_amount;
   assign rough_out = rough_wide[59:32] != '0 ? '1 : rough_wide[31:0];
 
   // Result

@@ -138,7 +138,9 @@ module tgm_solver_mac (
   end
 
   always_ff @(posedge clk_pipe) begin
-    tree <= level_4;
+    for (int i = 0; i < 4; i++) begin
+      tree[i] <= level_4[i];
+    end
     first_tree <= first_operand;
   end
 
