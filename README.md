@@ -62,14 +62,25 @@ stand in `signoff/pending` with their figures:
 - `slack`: hold misses by up to 0.094 ns on five endpoints. The flow's hold
   margin is raised to 0.10 ns.
 - `antenna`: eight nets over the ratio of 200.
-- Own four-state check: Icarus cannot build the solver RTL, and on the
-  final netlist four scan chains end on flip-flops without a reset, so
-  `scan_out` is unknown after reset.
+- Own four-state check: on the final netlist of route trial 1 four scan
+  chains ended on flip-flops without a reset, so `scan_out` was unknown
+  after reset. The stitcher now ends every chain on a reset-cleared flop and
+  the check passes on the RTL and on a placed netlist, but no routed
+  database has been made with it yet.
 - The locked limits plan 62,000 cells where the specification says about
   31,000. Both are listed, and the design is held to 31,000.
 
-RTL freeze is not declared yet, because the Icarus fix touches the solver
-RTL. The flight-stepping ECO has not been started.
+The flight-stepping ECO has not been started.
+
+## RTL freeze
+
+The RTL is frozen at commit a4c3608 ("Solver tables made portable to
+Icarus"). Later RTL changes need a reason from a report, a review or a
+failing test. The outline follows from the cell area measured in route
+trial 1 on the frozen function (the last change was proven equivalent):
+561,358 um2 of standard cells placed and 591,211 um2 routed. With 600,000
+um2 of cells and 902,805 um2 of macros at 54% and 1.6 to 1, the core is
+2,110.08 by 1,319.22 um (`FLOORPLAN_CELL_AREA` in `flow/config.mk`).
 
 ## Layout of the repository
 
