@@ -8,7 +8,8 @@ export PLATFORM = ihp-sg13g2
 
 # Sources and constraints
 # The file list is the sign-off design description's. RTL_FILES and FLOW_SDC
-# may be given on the command line for a trial on other sources.
+# may be given on the command line for a trial on other sources. The flow's
+# SDC is the functional mode's with the scan enable left free.
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
 ifeq ($(RTL_FILES),)
   ifeq ($(wildcard $(DESIGN_JSON)),)
@@ -17,7 +18,8 @@ ifeq ($(RTL_FILES),)
   RTL_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 endif
 export VERILOG_FILES = $(RTL_FILES)
-FLOW_SDC ?= $(PROJECT_ROOT)/constraints/tgm_func.sdc
+export TGM_FUNC_SDC = $(PROJECT_ROOT)/constraints/tgm_func.sdc
+FLOW_SDC ?= $(FLOW_DIR)/tgm_flow.sdc
 export SDC_FILE = $(FLOW_SDC)
 
 # SRAM macros
@@ -37,7 +39,9 @@ PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
-export HOLD_SLACK_MARGIN = 0.03
+# Extraction at sign-off raised the SRAM data hold by up to 0.13 ns over the
+# flow's wire estimate (slower input slew), so hold repair keeps 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.10
 
 # Synthesis
 # The default ABC script gives slow logic on this kit, so map with the area
@@ -54,7 +58,7 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/post_synth.tcl
 # scan, clock tree and repair. FLOORPLAN_CELL_AREA is the placed area of the
 # first full trial with 12% added for the tree and the later repairs. Measure
 # it again and derive the outline anew when the RTL is frozen.
-export FLOORPLAN_CELL_AREA ?= 730000
+export FLOORPLAN_CELL_AREA ?= 600000
 export FLOORPLAN_UTILISATION ?= 0.54
 export FLOORPLAN_ASPECT ?= 1.6
 SITE_WIDTH = 0.48
@@ -109,3 +113,30 @@ export IO_PLACER_V = $(PIN_LAYER_NORTH)
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay
+# at 8 sinks. Left to itself the builder takes sg13g2_buf_16 throughout,
+# which doubled the tree's area for no gain in skew. Timing repair runs in the
+# post-CTS hook, after the constraints are read again on the built tree.
+export CTS_BUF_LIST = sg13g2_buf_8
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export TGM_SDC = $(FLOW_SDC)
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# SRAM clock advance at the slow corner, in ns
+export SRAM_READ_CLOCK_ADVANCE = 0.40
+export SRAM_WRITE_CLOCK_ADVANCE = 0.20
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# Fill and GDS
+# Filler cells only, because decap cells placed after routing can break
+# spacing to the wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)

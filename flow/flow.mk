@@ -1,4 +1,4 @@
-# Physical flow of tgm through placement, run by ORFS
+# Physical flow of tgm, run by ORFS
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 FLOW_WORK ?= $(CURDIR)/build/flow
@@ -13,7 +13,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tgm/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place place-report check-floorplan check-floorplan-cases
+.PHONY: synth floorplan place place-report check-floorplan check-floorplan-cases \
+  cts grt route final gds route-report layout-image signoff-run
 
 synth:
 	$(ORFS) synth
@@ -23,6 +24,32 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+# Final report, netlist and the GDS with the SRAMs merged
+final gds:
+	$(ORFS) finish
+
+# Congestion of the bank channels at global route, as a picture
+route-report: grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_report.tcl RUN_LOG_NAME_STEM=5_route_report \
+	  OPENROAD_CMD='$$(OPENROAD_EXE) -gui $$(OPENROAD_ARGS)' QT_QPA_PLATFORM=offscreen
+
+layout-image: gds
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=$(FLOW_RESULTS)/6_final.png \
+	  -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r $(CURDIR)/flow/layout_image.py
+
+# Timing and layout sign-off of the routed block
+signoff-run: gds
+	$(SIGNOFF) run $(CONFIG) --only timing,layout --out build/signoff-layout
 
 # Timing and congestion at global placement
 place-report: place
