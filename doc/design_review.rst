@@ -113,7 +113,8 @@ rows S1 to S3 from a second one.
      - Hold fixes kept to paths with setup to spare, high bits checked after
        repair.
      - route trial 1: 7 delay cells on B_DIN[31:24] and three bits still
-       short by 0.02 ns at the fast corner (open, see ``signoff/pending``)
+       short by 0.02 ns at the fast corner. Route trial 2: hold met at every
+       corner, worst +0.023 ns
    * - R15
      - Motion of 32 cells or more wraps into the grid when formed at 5 bits.
      - minor

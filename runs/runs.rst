@@ -82,3 +82,11 @@ that figure. Records of each run are beside this file.
      - 0
      - 0
      - 591,211
+   * - ``route_trial_2``, sign-off run 2
+     - sign-off
+     - +0.688
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 600,864

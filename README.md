@@ -13,38 +13,38 @@ The block is one flat level in IHP SG13G2 with six SRAM macros, taken from
 RTL to GDS with OpenROAD-flow-scripts and the team's own floorplan, grid,
 scan and clock scripts.
 
-![routed layout of route trial 1](runs/layout.png)
+![routed layout of route trial 2](runs/layout.png)
 
-Routed layout from route trial 1: the accumulator banks in the north corners, the map macros on the south edge, the logic between them.
+Routed layout from route trial 2: the accumulator banks in the north corners, the map macros on the south edge, the logic between them.
 
 **Status: not signed off.** See "Open items" below.
 
 ## Targets and results
 
-Figures from sign-off run 1 on route trial 1 (`runs/signoff_run_1.rst`),
+Figures from sign-off run 2 on route trial 2 (`runs/route_trial_2.rst`),
 unless another run is named.
 
 | target | required | measured | status |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 8.62 ns, setup slack >= 0 | +0.747 ns | met |
+| core clock, slow corner (1.08 V, 125 C) | 8.62 ns, setup slack >= 0 | +0.688 ns | met |
 | APB clock | 20 ns | met (in the setup figure above) | met |
-| scan shift | 40 ns both clocks | +23.68 ns setup | met |
-| hold, slow and fast corners, 40 ps uncertainty | >= 0 | -0.094 ns (5 endpoints) | open |
-| data-net transition | <= 1.2 ns | 176.7 ns on the unbuffered scan enable | open |
-| fanout | <= 8 | 16 at four clock roots | open |
-| hold buffers | < 8% of cell area | 0.59% (`make check-final`) | met |
-| utilisation | about 54% | 53.67% | met |
+| scan shift | 40 ns both clocks | +24.10 ns setup | met |
+| hold, slow and fast corners, 40 ps uncertainty | >= 0 | +0.023 ns (fast) | met |
+| data-net transition | <= 1.2 ns, and the SRAM pins' own 0.595 ns | 9 pins over, worst 0.895 ns on a map SRAM data pin | open |
+| fanout | <= 8 | none over | met |
+| hold buffers | < 8% of cell area | 0.59% on route trial 1 (`make check-final`) | met |
+| utilisation | about 54% | 54.02% | met |
 | aspect ratio | about 1.6 | 1.599 | met |
 | port budgets, point / map / APB | 3.45 / 4.3 / 9 ns | in the SDC, timed, no miss | met |
 | pins | north: point and map ports in pin-order file; west: APB, clocks, resets, scan | in order (`make check-final`) | met |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required (`make check-final`) | met |
-| static IR drop | <= 3% per rail | 0.046% (assumed chip feed points) | met, estimate |
+| static IR drop | <= 3% per rail | 0.045% (assumed chip feed points) | met, estimate |
 | intake throughput | >= 1 point per cycle | 1.0 | met |
 | sweep time | <= 1.06 x 1,024 x 24 cycles | 25,697 cycles, ratio 1.046 | met |
-| cells | about 31,000 | 30,009 at synthesis, 36,996 placed with scan and repair | met |
+| cells | about 31,000 | 29,928 at synthesis, 37,913 placed with scan, tree and repair | met |
 | DRC, LVS | clean | clean | met |
-| antennas | none | 8 nets over a ratio of 200 | open |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.6%; 28 of 30 and 20 of 20 | met |
+| antennas | none | none | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.6%; 30 of 30 and 20 of 20 | met |
 
 SRAM timing and power come from the kit's Liberty views, so the macro path
 and power figures are estimates. The IR-drop figure assumes chip TopMetal2
@@ -52,16 +52,13 @@ straps every 200 um per net (`scripts/power_sources.tcl`).
 
 ## Open items
 
-The sign-off command gives SIGNOFF FAIL on route trial 1, and the misses
-stand in `signoff/pending` with their figures:
+On route trial 2 the sign-off command passes every check but one, which
+stands in `signoff/pending` with its figure:
 
-- `electrical`: the scan enable was left unbuffered because the flow held it
-  constant, and four clock roots drive 16 loads. The flow now leaves the scan
-  enable free and splits those roots. A routed database with these changes
-  has not been made yet.
-- `slack`: hold misses by up to 0.094 ns on five endpoints. The flow's hold
-  margin is raised to 0.10 ns.
-- `antenna`: eight nets over the ratio of 200.
+- `electrical`: nine SRAM data pins see more than the 0.595 ns slew of
+  their Liberty tables (worst 0.895 ns on `u_map_0` A_DIN[13]), because hold
+  repair put a weak delay cell ahead of the split of the merge's write data
+  to the two map macros. The fix is an ECO step on the routed database.
 - Own four-state check: on the final netlist of route trial 1 four scan
   chains ended on flip-flops without a reset, so `scan_out` was unknown
   after reset. The stitcher now ends every chain on a reset-cleared flop and
