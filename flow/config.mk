@@ -99,6 +99,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/keepouts.tcl
 
+# Repair margins
+# Design repair aims 30% under the slew limits, because the SRAM data inputs
+# (0.595 ns at the slow corner) came out of extraction up to 35% slower than
+# the flow's estimate. A 50% margin only moved the misses to other nets.
+export SLEW_MARGIN = 30
+
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl

@@ -147,6 +147,11 @@ report_checks -path_delay min -scenes fast -to [concat {*}$write_pins] -format e
 # room, which keeps it off the accumulate loop where that loop is short of time.
 repair_timing_helper
 
+# Slew after hold repair
+# Hold repair drives the SRAM data inputs from delay cells up to 200 um away,
+# which left 0.9 ns of slew against the pins' 0.6 ns at the slow corner.
+repair_design -slew_margin $::env(SLEW_MARGIN)
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -53,10 +53,10 @@ dict for {name box} $regions {
   }
 }
 
-# Picture of the heat map over the macros and cells
+# Picture of the heat map over the macros
 gui::fit
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
