@@ -90,3 +90,27 @@ that figure. Records of each run are beside this file.
      - 0
      - 0
      - 600,864
+   * - ``route_trial_3`` (slew repair after hold repair)
+     - timing and layout sign-off
+     - +0.679
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - -
+   * - ``route_trial_4``, rebuilt as trial 6 (30% slew margin)
+     - timing and layout sign-off
+     - +0.600
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 599,911
+   * - ``route_trial_5`` (50% slew margin, dropped)
+     - timing and layout sign-off
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -

@@ -55,10 +55,13 @@ straps every 200 um per net (`scripts/power_sources.tcl`).
 On route trial 2 the sign-off command passes every check but one, which
 stands in `signoff/pending` with its figure:
 
-- `electrical`: nine SRAM data pins see more than the 0.595 ns slew of
-  their Liberty tables (worst 0.895 ns on `u_map_0` A_DIN[13]), because hold
-  repair put a weak delay cell ahead of the split of the merge's write data
-  to the two map macros. The fix is an ECO step on the routed database.
+- `electrical`: on route trial 2 nine SRAM data pins saw more than the
+  0.595 ns slew of their Liberty tables, because hold repair drove them from
+  delay cells over long wires. The flow now repairs slew again after hold
+  repair with a 30% margin. A clean rebuild (route trial 6, timing and layout
+  groups only, DRC and LVS not rerun) leaves two pins of one data net at
+  1.243 ns against 1.2, setup +0.600 ns and hold +0.015 ns. The last fix is a
+  repair on the routed database against the sign-off extraction.
 - Own four-state check: on the final netlist of route trial 1 four scan
   chains ended on flip-flops without a reset, so `scan_out` was unknown
   after reset. The stitcher now ends every chain on a reset-cleared flop and
