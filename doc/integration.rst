@@ -105,12 +105,50 @@ the clock pins, while the block bounds each reset from its pin alone (see
 Resets). No model of the shift mode is written, so shift timing at chip
 level needs the netlist, the SPEF and ``tgm_shift.sdc``.
 
-The SDC files are plain SDC and need no tool library. Each names one
-reference register for ``clk_core`` and one for ``clk_apb``, chosen nearest
-the mean clock arrival at the slow and fast corners, and counts the port
-budgets from that register's clock pin (``-reference_pin``). The flight
-folder's SDC carries the flight stepping's hold uncertainty and transition
-limit.
+The SDC files are plain SDC and need no tool library. The block's own
+constraints count each port budget from the mean clock arrival at the
+registers of its clock, through the register nearest that mean at the corner
+being timed, so the register differs from corner to corner. An input's
+arrival counts forward from that register's clock pin (its late arrival in
+max paths, its early one in min paths) and an output's required time back
+from it. A written SDC must name one register for every corner, so each mode
+is first written at each corner in a session of its own, and the register
+clock arrivals are read there too. For each clock the register is then
+chosen whose arrival stands off the per-corner reference registers by the
+most nearly equal amount at all three corners, and every budget is moved by
+the mean of that standoff: input delays become shorter and output delays
+longer by it. The header of each SDC names the register, its standoff and
+its spread. The delays in the written SDC are therefore the budgets of the
+interface tables plus or minus a few picoseconds, as in this example from
+the engineering model of sign-off run 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 16 14
+
+   * - clock
+     - reference register
+     - standoff max
+     - standoff min
+     - spread
+   * - ``clk_core``
+     - ``u_intake/entry[4]$_DFFE_PP_``
+     - +4.150 ps
+     - +3.755 ps
+     - 0.143 ps
+   * - ``clk_apb``
+     - ``u_regs/tilt_limit[6]$_DFF_PN0_``
+     - -1.113 ps
+     - -1.006 ps
+     - 0.142 ps
+
+The ``pt_valid`` input, with a 3.45 ns budget, then carries
+``set_input_delay 3.445850 -max``. The written SDC gives the block's own
+port timing at the slow, typical and fast corners to within the spread. The
+hand-off check compares every port's setup and hold slack and the worst
+slacks with those of the block's own constraints at each corner and mode,
+and allows 1 ps. The flight folder's SDC carries the flight stepping's hold
+uncertainty and transition limit.
 
 Outline and pins
 ----------------
@@ -470,12 +508,6 @@ Open items
   macro paths and the power are estimates.
 * The IR-drop figure assumes the chip's TopMetal2 straps given above. The
   chip must recheck its own share with its real straps.
-* The written SDC counts the port budgets from the register nearest the
-  mean clock arrival, which on the engineering model stands 1.3 to 1.6 ps
-  from the mean. Worst setup slack with it differs from the block's own
-  constraints by up to 1.59 ps, and the hand-off check, which allows 1 ps,
-  fails on it. Hold agrees exactly.
 * The hand-off checks compare the abstract with the layout by pins and
-  outline only, do not read ``tgm_pwr.v`` back, and check the written SDC at
-  the slow and fast corners only. No timing model is written for the shift
-  mode.
+  outline only and do not read ``tgm_pwr.v`` back. No timing model is
+  written for the shift mode.

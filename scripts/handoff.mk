@@ -10,10 +10,8 @@ HANDOFF_THREADS ?= 2
 
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-# The SDC is written and checked at the sign-off corners only, because one
-# reference register for the port budgets cannot sit at the mean clock
-# arrival of every corner at once.
-HANDOFF_SDC_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+# The SDC is written at every corner and checked against each.
+HANDOFF_SDC_CORNERS = $(HANDOFF_CORNERS)
 # A model arc may stand a quarter of the hold uncertainty from the block's
 # own timing, and the written SDC 1 ps from the project's.
 HANDOFF_MODEL_TOLERANCE_PS = 10
@@ -130,16 +128,27 @@ $(STEPPING_DIR)/tgm_%.spef: $(STEPPING_WORK)/signoff/parasitics/%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-# Constraints, one mode a session
-$(STEPPING_DIR)/tgm_%.sdc: $(STEPPING_ODB) $(STEPPING_SPEFS) $(wildcard constraints/*.sdc) $(STEPPING_CONFIG) \
-    scripts/handoff/constraints.tcl
-	mkdir -p $(@D) $(STEPPING_WORK)
-	sdc_files=$$($(PYTHON) scripts/handoff/config.py $(STEPPING_CONFIG) mode $*) || exit 1; \
-	HANDOFF_ODB=$(STEPPING_ODB) HANDOFF_PROJECT_SDC="$$sdc_files" HANDOFF_OUT=$@ \
-	  HANDOFF_CORNERS="$(HANDOFF_SDC_CORNERS)" HANDOFF_SPEF_DIR=$(STEPPING_DIR) \
-	  $(foreach corner,$(HANDOFF_SDC_CORNERS),HANDOFF_LIBERTY_$(corner)="$(call handoff_liberty,$(corner))") \
-	  $(HANDOFF_OPENROAD) scripts/handoff/constraints.tcl > $(STEPPING_WORK)/sdc_$*.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(STEPPING_WORK)/sdc_$*.log; exit 1; }
+# Constraints
+# Each mode is written at each corner in a session of its own, with that
+# corner's reference registers, and the corners are then joined into one SDC
+# whose budgets count from one common register per clock.
+$(STEPPING_WORK)/written_%.sdc $(STEPPING_WORK)/written_%.arrivals &: $(STEPPING_ODB) $(STEPPING_SPEFS) \
+    $(wildcard constraints/*.sdc) $(STEPPING_CONFIG) scripts/handoff/constraints.tcl
+	mkdir -p $(STEPPING_WORK)
+	sdc_files=$$($(PYTHON) scripts/handoff/config.py $(STEPPING_CONFIG) mode $(call handoff_sdc_mode,$*)) || exit 1; \
+	HANDOFF_ODB=$(STEPPING_ODB) HANDOFF_PROJECT_SDC="$$sdc_files" \
+	  HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_sdc_corner,$*))" \
+	  HANDOFF_SPEF=$(STEPPING_DIR)/tgm_$(call handoff_sdc_corner,$*).spef \
+	  HANDOFF_OUT=$(STEPPING_WORK)/written_$*.sdc HANDOFF_ARRIVALS=$(STEPPING_WORK)/written_$*.arrivals \
+	  $(HANDOFF_OPENROAD) scripts/handoff/constraints.tcl > $(STEPPING_WORK)/written_$*.log 2>&1 \
+	  || { rm -f $(STEPPING_WORK)/written_$*.sdc; tail -n 20 $(STEPPING_WORK)/written_$*.log; exit 1; }
+
+$(STEPPING_DIR)/tgm_%.sdc: $(foreach corner,$(HANDOFF_SDC_CORNERS),$(STEPPING_WORK)/written_%_$(corner).sdc) \
+    scripts/handoff/reference.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff/reference.py $@ \
+	  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner):$(STEPPING_WORK)/written_$*_$(corner).sdc:$(STEPPING_WORK)/written_$*_$(corner).arrivals) \
+	  > $(STEPPING_WORK)/sdc_$*.log 2>&1 || { rm -f $@; cat $(STEPPING_WORK)/sdc_$*.log; exit 1; }
 
 # Timing models, one corner a session
 $(STEPPING_DIR)/tgm_%.lib: $(STEPPING_ODB) $(STEPPING_DIR)/tgm_%.spef $(STEPPING_DIR)/tgm_func.sdc \
@@ -173,7 +182,8 @@ $(STEPPING_DIR)/README.txt: $(STEPPING_VIEWS) $(STEPPING_CHECKS)
 	  echo "single values for an ideal input transition. The arcs of rst_core_n and rst_apb_n count"; \
 	  echo "from the clock pins, while the block bounds each reset to one period from its pin alone."; \
 	  echo "Port budgets in the SDC count from one reference register each for clk_core and clk_apb,"; \
-	  echo "chosen nearest the mean clock arrival at the sign-off corners ($(HANDOFF_SDC_CORNERS))."; \
+	  echo "moved by that register's standoff from the mean clock arrival (its header gives both)."; \
+	  echo "They give the block's own port timing at $(HANDOFF_SDC_CORNERS)."; \
 	  echo; \
 	  echo "Read-back checks:"; \
 	  cat $(STEPPING_CHECKS); } > $@
@@ -250,5 +260,10 @@ handoff-stepping-cases: $(STEPPING_WORK)/abstract.pass $(STEPPING_WORK)/model_fa
 	  HANDOFF_CASE_WORK=$(STEPPING_WORK)/cases HANDOFF_SIDE=written \
 	  $(HANDOFF_STA) scripts/handoff/check_constraints.tcl, \
 	  ^CONSTRAINTS func slow_1p08V_125C worst hold slack: .* apart)
+	@$(call handoff_case,CONSTRAINTS,handoff_constraints_output_standoff, \
+	  $(call handoff_sdc_check,func_slow_1p08V_125C) HANDOFF_FAULT=tests/cases/handoff_constraints_output_standoff.tcl \
+	  HANDOFF_CASE_WORK=$(STEPPING_WORK)/cases HANDOFF_SIDE=written \
+	  $(HANDOFF_STA) scripts/handoff/check_constraints.tcl, \
+	  ^CONSTRAINTS func slow_1p08V_125C (map_rsp|map_req_ready|pt_ready|scan_out).* slack: .* apart$$)
 
 endif

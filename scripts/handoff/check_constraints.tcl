@@ -27,6 +27,9 @@ if { $side eq "project" } {
   set slacks [list [worst_slack -max] [worst_slack -min]]
   set channel [open $slack_file w]
   puts $channel $slacks
+  foreach port [get_ports *] {
+    puts $channel [list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
+  }
   close $channel
   puts [format "CONSTRAINTS %s: project SDC, worst setup %.4f ns, hold %.4f ns" $label {*}$slacks]
   exit 0
@@ -64,6 +67,13 @@ foreach clock [all_clocks] {
 set written [list [worst_slack -max] [worst_slack -min]]
 set channel [open $slack_file]
 set project [gets $channel]
+set project_ports [dict create]
+while { [gets $channel line] >= 0 } {
+  if { [llength $line] != 3 } {
+    error "$slack_file: unparsed line: $line"
+  }
+  dict set project_ports [lindex $line 0] [lrange $line 1 2]
+}
 close $channel
 if { [llength $project] != 2 } {
   error "$slack_file holds no worst slacks"
@@ -79,6 +89,41 @@ foreach check {setup hold} project_slack $project written_slack $written {
     incr failures
   }
 }
+# Every port, setup and hold
+proc slack_difference { written project } {
+  if { $written eq "INF" || $project eq "INF" } {
+    return [expr { $written eq $project ? 0.0 : "Inf" }]
+  }
+  return [expr { ($written - $project) * 1000.0 }]
+}
+set ports 0
+set ports_apart 0
+set widest 0.0
+set widest_line ""
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if { ![dict exists $project_ports $name] } {
+    error "$slack_file has no slacks for the port $name"
+  }
+  incr ports
+  foreach check {setup hold} side {slack_max slack_min} project_slack [dict get $project_ports $name] {
+    set written_slack [get_property $port $side]
+    set difference [slack_difference $written_slack $project_slack]
+    set line [format "%s %s %s slack: project %s ns, written %s ns" $label $name $check $project_slack $written_slack]
+    if { abs($difference) > $::env(HANDOFF_SDC_TOLERANCE_PS) } {
+      incr ports_apart
+      puts "CONSTRAINTS $line, apart"
+    }
+    if { abs($difference) >= $widest } {
+      set widest [expr { abs($difference) }]
+      set widest_line $line
+    }
+  }
+}
+puts [format "CONSTRAINTS %s: %d ports, %d port slacks more than %s ps apart, widest %.2f ps (%s)" \
+  $label $ports $ports_apart $::env(HANDOFF_SDC_TOLERANCE_PS) $widest $widest_line]
+incr failures $ports_apart
+
 if { $failures } {
   puts "CONSTRAINTS FAIL $label: the written SDC times differently"
   exit 1

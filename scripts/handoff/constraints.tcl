@@ -1,17 +1,13 @@
-# One mode's constraints written out as plain SDC
+# One mode's constraints at one corner, written out as plain SDC, with the
+# clock arrival at every register for the choice of a common reference
 
-# The sign-off corners are loaded together, so that at_mean_arrival picks
-# the reference register that lies nearest the mean at all of them at once.
-define_corners {*}$::env(HANDOFF_CORNERS)
-foreach corner $::env(HANDOFF_CORNERS) {
-  foreach file $::env(HANDOFF_LIBERTY_$corner) {
-    read_liberty -corner $corner $file
-  }
+# One corner a session, as the sign-off run times it, so that
+# at_mean_arrival picks its reference register at this corner alone.
+foreach file $::env(HANDOFF_LIBERTY) {
+  read_liberty $file
 }
 read_db $::env(HANDOFF_ODB)
-foreach corner $::env(HANDOFF_CORNERS) {
-  read_spef -corner $corner $::env(HANDOFF_SPEF_DIR)/tgm_$corner.spef
-}
+read_spef $::env(HANDOFF_SPEF)
 
 set ::clock_tree_built 1
 foreach file $::env(HANDOFF_PROJECT_SDC) {
@@ -26,3 +22,26 @@ foreach clock [all_clocks] {
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_OUT)
+
+# Register clock arrivals
+# A reference pin launches and captures port paths with its late arrival in
+# max paths and its early arrival in min paths. Macros are left out, as they
+# are from the mean clock arrival.
+set channel [open $::env(HANDOFF_ARRIVALS) w]
+set count 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
+    if { [get_property [get_property [get_cells -of_objects $pin] liberty_cell] is_memory] } {
+      continue
+    }
+    puts $channel [format "%s %s %.6f %.6f" $name [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    incr count
+  }
+}
+close $channel
+if { $count == 0 } {
+  error "no register clock pins found"
+}
+puts "CONSTRAINTS $count register clock pins written to $::env(HANDOFF_ARRIVALS)"
