@@ -72,6 +72,13 @@ rows S1 to S3 from a second one. Row S4 was found while closing the layout.
        (k+3, or k+4 at a merge access or behind one, never after k+5), and
        the bench run of the latency check failed on a copy of the design
        with one extra response register (``tests/cases/mapport_extra_register.patch``).
+       The bench sees only the ports, so it accepts k+4 only while a merge
+       that reads the finished map can be running. A merge moved by 32 cells
+       or more reads none, and the ``swap`` run reads the map while one runs.
+       On a copy that also waits in the cycle of each result whose prior is
+       outside the grid (``tests/cases/mapport_needless_wait.patch``),
+       ``swap`` and ``wrap`` failed and the other ten runs passed. A needless
+       wait in a merge that does read priors still passes.
    * - R8
      - One multiply-accumulate unit cannot reach 24 cycles per cell when the
        reciprocals share it.

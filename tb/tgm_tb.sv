@@ -397,7 +397,7 @@ module tgm_tb;
   longint pending_cycle [$];
   longint pending_busy [$];
   bit pending_queued [$];
-  bit pending_merge [$];
+  bit pending_prior_read [$];
   int pending_floor [$];
   int responses_seen = 0;
   int response_stall_percent = 0;
@@ -426,8 +426,9 @@ module tgm_tb;
   // runs on as a netlist, so a wait for one is inferred. A request issues in
   // the cycle that edge k begins, or in the one after the request ahead of it
   // issued if that is later, and may then wait one cycle for a merge access.
-  // That can only happen while a frame waits for its map, and at most once in
-  // four cycles. The response is offered three edges after the issue.
+  // That can only happen while a frame waits for a map whose merge reads the
+  // finished map, and at most once in four cycles. The response is offered
+  // three edges after the issue.
   function automatic void time_response(longint offer);
     longint taken = pending_cycle[0];
     longint start = taken;
@@ -439,7 +440,7 @@ module tgm_tb;
     waited = delay - expected;
 
     // Only a wait that a merge access explains delays the request behind
-    issue_last = start + (waited == 1 && pending_merge[0] ? 1 : 0);
+    issue_last = start + (waited == 1 && pending_prior_read[0] ? 1 : 0);
 
     // A stall since the port was last empty can hold this response behind older ones
     if (last_stall_cycle >= pending_busy[0]) return;
@@ -449,8 +450,8 @@ module tgm_tb;
       fail($sformatf("map response to %s offered at edge k+%0d, later than k+5", cell_name(pending_addr[0]), delay));
     else if (waited < 0)
       fail($sformatf("map response to %s offered at edge k+%0d, expected k+%0d", cell_name(pending_addr[0]), delay, expected));
-    else if (waited > 0 && !pending_merge[0])
-      fail($sformatf("map response to %s offered at edge k+%0d with no merge running, expected k+%0d",
+    else if (waited > 0 && !pending_prior_read[0])
+      fail($sformatf("map response to %s offered at edge k+%0d with no merge reading the finished map, expected k+%0d",
                      cell_name(pending_addr[0]), delay, expected));
     else if (waited > 1)
       fail($sformatf("map response to %s offered at edge k+%0d, expected k+%0d, or k+%0d after a merge access",
@@ -459,13 +460,25 @@ module tgm_tb;
       fail($sformatf("map requests waited for the merge %0d cycles apart, but the merge takes at most one result in four cycles",
                      start - merge_wait_last));
 
-    if (waited == 1) begin
+    if (waited == 1 && pending_prior_read[0]) begin
       merge_wait_last = start;
       latency_met++;
     end
     if (start > taken) latency_behind++;
     if (start > taken || waited > 0) latency_contention++;
     else latency_plain++;
+  endfunction
+
+  // A request is tagged with the finished map, which the merge only reads, one
+  // prior per centre that moves to a cell inside the grid. The merge writes the
+  // other macro, and the next merge's first write comes a solver latency after
+  // the swap, long after every request tagged before the swap has issued.
+  function automatic bit merge_reading();
+    for (int e = maps_seen + 1; e <= frames_ended; e++) begin
+      if (e >= epoch_main.size() || epoch_main[e] == null || epoch_main[e].reads_prior) return 1;
+      if (epoch_other[e] != null && epoch_other[e].reads_prior) return 1;
+    end
+    return 0;
   endfunction
 
   task automatic check_latency(bit contention);
@@ -485,7 +498,7 @@ module tgm_tb;
       pending_cycle.delete();
       pending_busy.delete();
       pending_queued.delete();
-      pending_merge.delete();
+      pending_prior_read.delete();
       pending_floor.delete();
       previous_valid = 0;
       head_offered = 0;
@@ -508,7 +521,7 @@ module tgm_tb;
           void'(pending_cycle.pop_front());
           void'(pending_busy.pop_front());
           void'(pending_queued.pop_front());
-          void'(pending_merge.pop_front());
+          void'(pending_prior_read.pop_front());
           void'(pending_floor.pop_front());
           head_offered = 0;
           responses_seen++;
@@ -521,7 +534,7 @@ module tgm_tb;
       if (map_req_valid && map_req_ready) begin
         pending_busy.push_back(pending_addr.size() > 0 ? pending_busy[$] : core_cycle);
         pending_queued.push_back(pending_addr.size() > 0);
-        pending_merge.push_back(frames_ended != maps_seen);
+        pending_prior_read.push_back(merge_reading());
         pending_addr.push_back(int'(map_req_addr));
         pending_cycle.push_back(core_cycle);
         pending_floor.push_back(epoch_floor);
@@ -1030,6 +1043,7 @@ module tgm_tb;
       made = reference.build(prior, applied, 1'(s.expected_seq[f]));
       if (compare_maps(made, s.expected[f], $sformatf("%s frame %0d, bench arithmetic against the scenario", s.name, f), 1) != 0)
         fail($sformatf("%s frame %0d: the bench's arithmetic and the scenario file disagree (%s)", s.name, f, applied.image()));
+      s.expected[f].reads_prior = made.reads_prior;
       if (reference.points != s.expected_points[f] || reference.dropped != s.expected_dropped[f])
         fail($sformatf("%s frame %0d: bench counts %0d/%0d points, scenario %0d/%0d", s.name, f,
                        reference.points, reference.dropped, s.expected_points[f], s.expected_dropped[f]));
@@ -1536,6 +1550,28 @@ module tgm_tb;
       frame_of(s, 0, points);
       foreach (points[i]) reference.add(points[i]);
       made = reference.build(finished_map, take_settings(), 1'b0);
+      expect_map(made);
+      queue_points(points, 0);
+      wait_frames(index + 1);
+      wait_core(200);
+      read_map(0, 1);
+      wait_map(-1, seq);
+      read_map();
+      maps_checked = frames_ended;
+      finished_map = made;
+    end
+
+    // The same reads through a merge moved by 32 columns, which reads no prior, so no request may wait
+    begin
+      int index = frames_ended;
+      map_image made;
+      write_register(REG_MOTION, 32'h0000_0020);
+      wait_config_taken();
+      reference.clear();
+      frame_of(s, 0, points);
+      foreach (points[i]) reference.add(points[i]);
+      made = reference.build(finished_map, take_settings(), 1'b0);
+      if (made.reads_prior) fail("a merge moved by 32 columns should read no prior");
       expect_map(made);
       queue_points(points, 0);
       wait_frames(index + 1);

@@ -105,6 +105,7 @@ package tgm_tb_pkg;
   class map_image;
     logic [31:0] cells [CELLS];
     string name;
+    bit reads_prior = 1;
 
     function new(string label = "");
       name = label;
@@ -267,6 +268,10 @@ package tgm_tb_pkg;
     // New map from the grid, the prior map (null when none) and one map's settings
     function map_image build(map_image prior, settings applied, bit parity);
       map_image result = new("reference");
+
+      // Without a finished map, or moved by 32 cells or more, the merge reads no prior
+      result.reads_prior = prior != null && applied.dx > -GRID && applied.dx < GRID && applied.dy > -GRID && applied.dy < GRID;
+
       for (int row = 0; row < GRID; row++) begin
         for (int column = 0; column < GRID; column++) begin
           bit plane;
