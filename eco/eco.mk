@@ -29,7 +29,7 @@ $(call eco_parasitics,$(ECO_START))
 $(call eco_orfs,$(ECO_TARGET)) run RUN_SCRIPT=$(CURDIR)/eco/eco_round.tcl RUN_LOG_NAME_STEM=6_eco \
   ECO_START_ODB=$(ECO_RESULTS)/$(ECO_START)/6_final.odb ECO_SPEF_DIR=$(ECO_WORK)/spef-$(ECO_START)/parasitics \
   ECO_SDC=$(ECO_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT)
+  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_EDIT_TCL=$(ECO_EDIT_TCL) ECO_SCAN_CHAINS=$(ECO_SCAN_CHAINS)
 $(call eco_orfs,$(ECO_TARGET)) do-6_report do-gds
 $(call eco_parasitics,$(ECO_TARGET))
 $(call eco_orfs,$(ECO_TARGET)) run RUN_SCRIPT=$(CURDIR)/eco/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_final \
@@ -64,41 +64,48 @@ $(ECO_RESULTS)/em/6_final.odb: $(ECO_RESULTS)/base/6_final.odb $(ECO_SCRIPTS) $(
 
 flight: $(ECO_RESULTS)/flight/6_final.odb
 	@status=0; \
-	$(check_eco) || status=1; \
-	{ $(check_flight_sdc); } || status=1; \
+	$(call check_eco,em,flight) || status=1; \
+	{ $(call check_flight_sdc,flight); } || status=1; \
 	exit $$status
+
+# $(call flight_rounds,START,TARGET) makes a flight stepping of START
+define flight_rounds
+$(MAKE) --no-print-directory eco-round ECO_START=$(1) ECO_TARGET=$(2)_1 ECO_SDC=$(FLIGHT_SDC)
+$(MAKE) --no-print-directory eco-round ECO_START=$(2)_1 ECO_TARGET=$(2) ECO_SDC=$(FLIGHT_SDC) \
+  ECO_HOLD_MARGIN=0.0
+endef
 
 $(ECO_RESULTS)/flight/6_final.odb: $(ECO_RESULTS)/em/6_final.odb $(ECO_SCRIPTS) $(FLIGHT_SDC) \
   $(CURDIR)/constraints/tgm_flight_func.sdc
-	$(MAKE) --no-print-directory eco-round ECO_START=em ECO_TARGET=flight_1 ECO_SDC=$(FLIGHT_SDC)
-	$(MAKE) --no-print-directory eco-round ECO_START=flight_1 ECO_TARGET=flight ECO_SDC=$(FLIGHT_SDC) \
-	  ECO_HOLD_MARGIN=0.0
+	$(call flight_rounds,em,flight)
 
 # Any other pair of variants, with ECO_START, ECO_TARGET and ECO_SDC given
 eco-round:
 	$(eco_round)
 
 # Flight against em: at most 3% of the cells changed, clock tree untouched
-check_eco = $(call check_run,CHANGES,eco_changes, \
-  ECO_BEFORE=$(ECO_RESULTS)/em/6_final.odb ECO_AFTER=$(ECO_RESULTS)/flight/6_final.odb \
+# $(call check_eco,START,STEPPING) counts the changes from START
+check_eco = $(call check_run,CHANGES,eco_changes_$(1)_$(2), \
+  ECO_BEFORE=$(ECO_RESULTS)/$(1)/6_final.odb ECO_AFTER=$(ECO_RESULTS)/$(2)/6_final.odb \
   $(CHECK_OPENROAD) eco/count_changes.tcl)
 
 check-eco:
-	@$(check_eco)
+	@$(call check_eco,em,flight)
 
 # Flight SDCs against 60 ps of hold uncertainty and 0.8 ns of transition,
 # which the locked sign-off limits cannot be tightened to
+# $(call check_flight_sdc,STEPPING)
 check_flight_sdc = sdc_status=0; \
 for mode in func shift; do \
   $(call check_run,FLIGHT_SDC,flight_sdc_$$mode, \
-    $(call eco_orfs,flight) run RUN_SCRIPT=$(CURDIR)/eco/check_flight_sdc.tcl RUN_LOG_NAME_STEM=check_flight_sdc_$$mode \
-    CHECK_ODB=$(ECO_RESULTS)/flight/6_final.odb CHECK_SDC=$(CURDIR)/constraints/tgm_flight_$$mode.sdc) \
+    $(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/check_flight_sdc.tcl RUN_LOG_NAME_STEM=check_flight_sdc_$$mode \
+    CHECK_ODB=$(ECO_RESULTS)/$(1)/6_final.odb CHECK_SDC=$(CURDIR)/constraints/tgm_flight_$$mode.sdc) \
     || sdc_status=1; \
 done; \
 test $$sdc_status = 0
 
 check-flight-sdc:
-	@$(check_flight_sdc)
+	@$(call check_flight_sdc,flight)
 
 check-eco-cases:
 	@$(call check_case,CHANGES,eco_moved_cells, \

@@ -179,6 +179,18 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Functional change, where the round carries one
+# It comes after the start of incremental routing, so that its new nets are
+# routed. The clock nets that it joins new flip-flops to are then held as the
+# change left them.
+if { [env_var_exists_and_non_empty ECO_EDIT_TCL] } {
+  source $::env(ECO_EDIT_TCL)
+  set edited_nets [net_snapshot $block]
+  foreach name $clock_nets {
+    dict set start_nets $name [dict get $edited_nets $name]
+  }
+}
+
 # Slew repair with sizing as the tool chooses
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
@@ -250,6 +262,11 @@ foreach name $clock_cells {
 set changed_nets [dict create]
 dict for {name pins} $nets {
   if { ![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins } {
+    dict set changed_nets $name 1
+  }
+}
+if { [info exists ::eco::edited_nets] } {
+  foreach name $::eco::edited_nets {
     dict set changed_nets $name 1
   }
 }

@@ -14,7 +14,8 @@ CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
 FOURSTATE_NETLIST ?= $(BASE_RESULTS)/1_2_yosys.v
 FOURSTATE_FINAL ?= $(CHECK_RESULTS)/6_final.v
-RTL_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_DESIGN_JSON ?= design.json
+RTL_SOURCES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN_JSON))
 SCAN_CHAINS ?= $(FLOW_WORK)/reports/ihp-sg13g2/tgm/base/scan_chains.txt
 
 # The scan shift runs on the final netlist, or on the placed database while
