@@ -26,6 +26,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include eco/rev11.mk
 
 # Constraints and taps on the placed database
 early: place

@@ -587,3 +587,99 @@ In scan mode the reset synchronizers are bypassed and the reset pins act on
 the flip-flops directly. The crossings carry no function in that mode. Both
 resets must be held high while the chains shift, or the flip-flops stay
 cleared.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds an interrupt for "configuration taken", so that software
+no longer has to poll ``STATUS[1]`` to learn when the core has taken the
+thresholds and motion that it wrote. Everything not listed here is as in
+revision 1.0, and both revisions share the ports and the layout outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 24 40
+
+   * - address
+     - name
+     - access
+     - reset value
+     - fields in revision 1.1
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5447_4D02
+     - block identifier and revision (0x5447_4D01 in revision 1.0)
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [0] map done, [1] configuration taken
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] map done, [1] configuration taken
+
+Software must write unlisted bits as zero in every revision. It reads ``ID``
+before it sets ``IRQ_ENABLE[1]``, because bit 1 does nothing in revision
+1.0. A revision 1.0 driver that writes all ones to ``IRQ_ENABLE`` breaks
+that rule, and on revision 1.1 it would receive configuration-taken
+interrupts that it never clears.
+
+``IRQ_STATUS[1]`` is set at the ``clk_apb`` edge at which ``STATUS[1]``
+(transfer outstanding) falls while the register side sees the core running.
+That is the edge at which the core's acknowledge completes a transfer and no
+later write is waiting to be sent. A fall of ``STATUS[1]`` because the
+register side sees a core reset sets nothing. Writing 1 to bit 1 clears it,
+and writing 0 has no effect. Every write to ``TILT_LIMIT``,
+``ROUGH_LIMIT``, ``STEP_LIMIT``, ``MIN_POINTS``, ``DECAY`` or ``MOTION``
+also clears it, whatever its data, so the next set reports the transfer that
+carries that write and not an older one. Bit 0 is unchanged. ``apb_irq`` is
+registered from the next values of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and is
+high while either bit is set and enabled, so it follows a set, a clear or an
+enable write at the same edge as the register.
+
+.. list-table:: Where the new bit's set and clears meet
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - a transfer completing and a write of 1 to ``IRQ_STATUS[1]`` at one
+       edge
+     - the bit stays set, as bit 0 does, so no taken configuration goes
+       unreported
+   * - a transfer completing and a threshold or ``MOTION`` write at one
+       edge
+     - the written value is still to be sent, so ``STATUS[1]`` stays high
+       and the bit is cleared. It is set again when the transfer that
+       carries that write completes.
+   * - a write of 1 to ``IRQ_STATUS[1]`` and then a threshold or
+       ``MOTION`` write, in either order, with or without a transfer
+       outstanding, and with any number of idle cycles between them
+     - the bit is clear after the second write and is next set by the
+       transfer that carries the threshold or ``MOTION`` write
+
+.. list-table:: Resets and the new bits
+   :header-rows: 1
+   :widths: 15 85
+
+   * - reset
+     - effect on ``IRQ_ENABLE[1]`` and ``IRQ_STATUS[1]``
+   * - ``rst_apb_n``
+     - Both return to 0 with the other registers. The reset values are then
+       sent to the core as an ordinary transfer, and bit 1 is set when the
+       core has taken them. ``IRQ_ENABLE`` is 0 after the reset, so this
+       raises no interrupt.
+   * - ``rst_core_n``
+     - Both are kept. The register side sees the core reset two or three
+       ``clk_apb`` edges after ``rst_core_n`` falls, and the fall of
+       ``STATUS[1]`` that it then shows sets nothing. A transfer that
+       completes within that window may or may not set bit 1, although the
+       core has lost the image. The order is free. The whole image is sent
+       again after the core reset, and bit 1 is set when the core has taken
+       it.
+   * - both
+     - The block starts as after power-up, and bit 1 is set when the core
+       has taken the reset values.
