@@ -117,16 +117,20 @@
          self.pending_dx = 0
          self.pending_dy = 0
          self.working = Config()
-@@ -317,21 +322,29 @@
+@@ -317,21 +322,35 @@
  
      # Registers
  
 +    def send_image(self):
-+        # The core takes every transfer at once, so configuration taken is
-+        # set again by the write that clears it. The model cannot show the
-+        # bit clear while a transfer is outstanding.
 +        self.shadow = self._image()
-+        self.irq_status |= IRQ_CONFIG_TAKEN
++        self.transfer_outstanding = True
++
++    def take_image(self):
++        # The model has no clock, so its user marks the edge at which the
++        # core's acknowledge completes the transfer that is outstanding.
++        if self.transfer_outstanding:
++            self.transfer_outstanding = False
++            self.irq_status |= IRQ_CONFIG_TAKEN
 +
      def write_register(self, addr, value):
          addr &= 0xFFC
@@ -134,12 +138,14 @@
          if addr in CONFIG_REGISTERS:
              self.registers[addr] = value & CONFIG_REGISTERS[addr][1]
 -            self.shadow = self._image()
++            self.irq_status &= ~IRQ_CONFIG_TAKEN
 +            self.send_image()
          elif addr == REG_MOTION:
              # Each write is taken as its own transfer. Grouped writes give the
              # same pending motion unless a partial sum saturates.
              self.pending_dx = saturate8(self.pending_dx + signed8(value))
              self.pending_dy = saturate8(self.pending_dy + signed8(value >> 8))
++            self.irq_status &= ~IRQ_CONFIG_TAKEN
 +            self.send_image()
          elif addr == REG_IRQ_ENABLE:
 -            self.irq_enable = value & 1
@@ -150,7 +156,7 @@
  
      def read_register(self, addr):
          addr &= 0xFFC
-@@ -395,7 +408,7 @@
+@@ -395,7 +414,7 @@
          self.grid.clear()
          self.finished = new_map
          self.map_seq += 1
