@@ -42,10 +42,12 @@ power-sources:
 	cd build/power && POWER_ODB=$(abspath $(POWER_ODB)) POWER_TOML=$(CURDIR)/signoff/tgm_power.toml \
 	  openroad -exit -no_init $(CURDIR)/scripts/power_sources.tcl
 
-# Both steppings from the RTL: the base flow to GDS, the closure round on the
-# sign-off extraction (em), its sign-off run and own checks, then the flight
-# ECO on em, its sign-off run and own checks, and the hand-off views. A miss
-# anywhere fails the target, but every later step still runs.
+# Release 1.0 and revision 1.1 from the RTL: the base flow to GDS, the
+# closure round on the sign-off extraction (em), its sign-off run and own
+# checks, the flight ECO on em with its run and checks, then revision 1.1 as
+# an ECO on em and the same flight ECO on that, and the hand-off views of all
+# four steppings. A miss anywhere fails the target, but every later step
+# still runs.
 FLIGHT_CONFIG := signoff/tgm_flight.toml
 EM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tgm/em
 
@@ -59,5 +61,11 @@ signoff:
 	$(MAKE) flight || status=1; \
 	$(SIGNOFF) run $(FLIGHT_CONFIG) --record --out build/signoff/tgm-flight || status=1; \
 	$(MAKE) -k checks CHECK_VARIANT=flight || status=1; \
+	$(MAKE) rev11-src rev11-synth em-rev11 || status=1; \
+	$(SIGNOFF) run $(REV11_CONFIG) --record --out build/signoff/tgm-rev11 || status=1; \
+	$(MAKE) -k rev11-checks REV11_STEPPING=em_rev11 || status=1; \
+	$(MAKE) flight-rev11 || status=1; \
+	$(SIGNOFF) run $(REV11_FLIGHT_CONFIG) --record --out build/signoff/tgm-rev11-flight || status=1; \
+	$(MAKE) -k rev11-checks REV11_STEPPING=flight_rev11 || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

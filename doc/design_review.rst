@@ -164,3 +164,149 @@ rows S1 to S3 from a second one. Row S4 was found while closing the layout.
        keeps hold timed on it against both clocks.
      - route trial 6, re-timed with the free enable: 20 hold misses at the
        fast corner, worst -0.143 ns, on flip-flops near the port
+
+Revision 1.1
+------------
+
+The configuration-taken interrupt of revision 1.1 was read against the
+requirements and the register description before it was specified, which
+gave rows U1 to U3. The specified change was then reviewed with only the
+requirements, the specification, the interface description and the patch,
+which gave rows V1 to V12. The bench runs named here are those of the
+revision 1.1 bench (``eco/rev_1_1_tb.patch``), which checks ``apb_irq`` at
+every ``clk_apb`` edge against its own prediction from the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - A transfer still outstanding when software clears bit 1 sets it
+       before software's own write is taken, and a clear that comes late
+       erases the only report.
+     - serious
+     - Every threshold and ``MOTION`` write clears bit 1, so the next set
+       reports the transfer that carries it.
+     - bench ``registers``: clear and write in both orders, with and
+       without a transfer outstanding, with 0 to twice the transfer latency
+       plus 4 idle cycles between them
+   * - U2
+     - The register side learns of a core reset two or three ``clk_apb``
+       edges late, so a transfer that completes in that window can set bit
+       1 for an image that the core has lost.
+     - serious
+     - Stated as free in that window. The image sent again after the reset
+       sets the bit once taken.
+     - bench ``core_reset``: a core reset at 7.3 ns steps across a
+       transfer, either outcome accepted in the first three edges only, the
+       set required after the image is sent again
+   * - U3
+     - A release 1.0 driver that writes all ones to ``IRQ_ENABLE`` gets
+       interrupts that it never clears.
+     - minor
+     - Unlisted bits must be written as zero, and software reads ``ID``
+       before it enables bit 1.
+     - bench ``registers``: all ones written to ``IRQ_ENABLE`` read back
+       as 0x3, and a clear of bit 0 alone leaves ``apb_irq`` high
+   * - V1
+     - A configuration write followed by a clear of bit 1 after its
+       transfer has completed removes the only report, while the interface
+       description said that the transfer sets the bit in either order.
+     - serious
+     - The description splits the row by order and tells software never to
+       clear bit 1 after a configuration write.
+     - bench ``registers``: the same sweep as U1, which must land clears
+       on both sides of the set edge
+   * - V2
+     - The reference model set bit 1 at the write itself, so a clear
+       right after a write, or a read after an APB reset, left the model and
+       the design apart for good.
+     - serious
+     - The model clears bit 1 at a configuration write and sets it only at
+       an explicit take of the outstanding transfer.
+     - not covered: no run compares the model's register side with the
+       design
+   * - V3
+     - A release 1.0 driver that tests ``IRQ_STATUS`` as a whole reads 0x2
+       after every transfer, because bit 1 is set whether or not it is
+       enabled.
+     - serious
+     - Kept as specified, since bit 0 is also set whatever its enable. The
+       description names the case and asks drivers to test the bits they
+       know, one by one.
+     - bench ``registers``: ``IRQ_STATUS`` reads 0x2 after power-up with
+       no bit enabled
+   * - V4
+     - No document gives how long after a write bit 1 is set, so a bench
+       could not fail a design that never sets it.
+     - minor
+     - Bit 1 is set at the edge at which ``STATUS[1]`` falls, which the
+       bench can watch.
+     - bench, every run: a ``STATUS[1:0]`` read of 0 while the core runs
+       fails unless the owed set has happened
+   * - V5
+     - The fields of ``ID`` were not defined, so software could not tell
+       which values mean that bit 1 exists.
+     - minor
+     - ``ID[31:8]`` is the identifier 0x5447_4D and ``ID[7:0]`` the
+       revision, and bit 1 exists from revision 2.
+     - bench ``registers`` and ``apb_reset``: ``ID`` reads 0x5447_4D02
+   * - V6
+     - Bit 1 is set after every reset, so software that enables it later
+       gets an interrupt for a configuration it never wrote.
+     - minor
+     - The description asks software to clear bit 1, or write its
+       configuration, before enabling it.
+     - bench ``apb_reset`` and ``both_resets``: ``IRQ_STATUS`` reads 0x2
+       once the reset values are taken, and ``apb_irq`` rises when bit 1 is
+       enabled
+   * - V7
+     - A read that races a set returns the old value, and a write-back of
+       more than the bits read loses the report.
+     - minor
+     - The description states which edge a read samples and asks software
+       to clear only the bits that its read returned set.
+     - partly: the bench accepts read data from either of the two edges
+       before the read completes, which is looser than the description
+   * - V8
+     - The register side computes its request and load pulse at the edge at
+       which it sees the core reset from the state before it, so
+       ``STATUS[1]`` falls one edge later than the description said.
+     - minor
+     - Release 1.0 text corrected: ``STATUS`` reads 0x0000_0001 from the
+       third or fourth edge after ``rst_core_n`` falls, and ``STATUS[1:0]``
+       of 0 proves nothing in the first four cycles.
+     - not covered at the exact edge
+   * - V9
+     - For the same reason, motion loaded at the edge after the register
+       side sees the core reset is lost, one cycle later than the
+       description said.
+     - minor
+     - Release 1.0 text corrected to four ``clk_apb`` cycles.
+     - not covered
+   * - V10
+     - For the same reason, the request can stay up for 4 Ta after
+       ``rst_core_n`` falls, not 3 Ta, which moves the minimum reset length.
+     - minor
+     - Derivation corrected to 62.8 ns, which leaves 37 ns of margin under
+       the 100 ns minimum.
+     - bench ``core_reset``: 100 ns resets in each cycle of a transfer
+   * - V11
+     - An APB reset during a transfer whose request has already reached the
+       core does not abandon the image, since the core has taken it and its
+       motion.
+     - minor
+     - Release 1.0 text corrected: the core may take the image, and its
+       motion is then applied once.
+     - not covered for the motion
+   * - V12
+     - The port table, the register table and the interrupt section still
+       described release 1.0 only.
+     - editorial
+     - Both revisions named where they differ.
+     - none needed

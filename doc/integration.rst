@@ -331,7 +331,7 @@ synchronizer is bounded to one period of its clock inside the block.
        is cleared and the configuration taken.
 
 The 100 ns minimum comes from a core reset that cuts a configuration
-transfer, which needs more than 42.8 ns. The interface description derives
+transfer, which needs more than 62.8 ns. The interface description derives
 it.
 
 Scan

@@ -130,7 +130,8 @@ the cycle that ends at edge k.
      - out
      - 1
      - clk_apb
-     - level interrupt, registered ``IRQ_STATUS & IRQ_ENABLE``
+     - level interrupt, registered, high while any bit of
+       ``IRQ_STATUS & IRQ_ENABLE`` is set
    * - ``scan_mode``
      - in
      - 1
@@ -303,7 +304,8 @@ it completes.
      - ``ID``
      - RO
      - 0x5447_4D01
-     - block identifier and revision
+     - [31:8] block identifier 0x5447_4D, [7:0] revision (1 for release
+       1.0, 2 for revision 1.1)
    * - 0x004
      - ``INFO``
      - RO
@@ -399,7 +401,9 @@ change, after each map, after each configuration copy and after a core
 reset, and all its fields change at one ``clk_apb`` edge. While the register
 side sees the core in reset, and after an APB reset until the core has taken
 the reset values, these fields read as after a core reset (zero). When
-``STATUS[1:0]`` reads 0 the core holds every value written before.
+``STATUS[1:0]`` reads 0 the core holds every value written before, except in
+the first four ``clk_apb`` cycles after ``rst_core_n`` falls, before the
+register side has seen the reset.
 
 Interrupt
 ---------
@@ -409,7 +413,8 @@ arrives through the status crossing. Writing 1 to it clears it, and writing
 0 has no effect. A flag that arrives at the edge of a clearing write wins,
 so the bit stays set and no map goes unreported. ``apb_irq`` is registered
 from the next values of ``IRQ_STATUS`` and ``IRQ_ENABLE``, so it follows a
-set, a clear or an enable write at the same edge as the register.
+set, a clear or an enable write at the same edge as the register. Revision
+1.1 adds bit 1, configuration taken (see Revision 1.1).
 
 Configuration transfer
 ----------------------
@@ -497,8 +502,10 @@ Where requests meet
      - the access waits with ``apb_pready`` low and completes after the
        reset, against the reset values
    * - ``rst_apb_n`` during a configuration transfer
-     - the transfer is abandoned and the reset values are sent as an
-       ordinary transfer after the reset ends
+     - the register side abandons the transfer. If its request has already
+       reached the core, the core takes the image and applies its motion
+       once. The reset values are then sent as an ordinary transfer after
+       the reset ends.
 
 Resets
 ------
@@ -520,8 +527,10 @@ with the other. While a domain is in reset its ports take no transfer:
        and drops any points, requests and responses in flight. The finished
        map is lost, and responses read zero until the next map completes.
        The registers keep their values and are sent to the core again after
-       the reset ends. While the register side sees the core in reset,
-       ``STATUS`` reads 0x0000_0001 and ``FRAME_POINTS`` reads zero.
+       the reset ends. From one ``clk_apb`` edge after the register side
+       sees the core in reset, which is the third or fourth edge after
+       ``rst_core_n`` falls, ``STATUS`` reads 0x0000_0001 and
+       ``FRAME_POINTS`` reads zero.
        ``IRQ_STATUS`` and ``IRQ_ENABLE`` are kept.
    * - ``rst_apb_n``
      - Returns the registers, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the unsent
@@ -536,7 +545,7 @@ with the other. While a domain is in reset its ports take no transfer:
 
 Motion across a core reset behaves as follows. The core's pending motion is
 lost, and so is any motion already loaded into a transfer when the register
-side sees the core reset, up to three ``clk_apb`` cycles after
+side sees the core reset, up to four ``clk_apb`` cycles after
 ``rst_core_n`` falls. Motion still unsent, and motion written during the
 reset, is sent after it. Because the first map after a core reset has no
 prior, motion that reaches the core before that map's sweep changes no map.
@@ -571,13 +580,15 @@ The first transfer after each reset:
 
 Both resets must be held low for at least 100 ns. The binding case is a core
 reset that cuts a configuration transfer. The register side sees the core
-reset through its synchronizer and drops its request at most 3 Ta after
-``rst_core_n`` falls (Ta = 20 ns). The core's request synchronizer is cleared
-by the reset and samples again only after L + 2 Tc (Tc = 8.62 ns, L the reset
-length). If the request were still high then, the core would copy the
-abandoned image after its reset. So L + 2 Tc must exceed 3 Ta, which gives
-L > 3 x 20 - 2 x 8.62 = 42.8 ns. The status crossing gives the same bound and
-every other case a shorter one. The 100 ns minimum leaves 57 ns of margin for
+reset through its synchronizer at the second or third ``clk_apb`` edge after
+``rst_core_n`` falls, and its request, computed at that edge from the state
+before it, drops one edge later, so at most 4 Ta after the fall (Ta =
+20 ns). The core's request synchronizer is cleared by the reset and samples
+again only after L + 2 Tc (Tc = 8.62 ns, L the reset length). If the request
+were still high then, the core would copy the abandoned image after its
+reset. So L + 2 Tc must exceed 4 Ta, which gives L > 4 x 20 - 2 x 8.62 =
+62.8 ns. The status crossing gives the same bound and every other case a
+shorter one. The 100 ns minimum leaves 37 ns of margin for
 clock-to-output and synchronizer aperture, which are under 1 ns. An APB reset
 alone sets no bound of its own, because the register side's synchronizers
 are cleared with it and its next request waits for them. It has the same
@@ -622,10 +633,16 @@ revision 1.0, and both revisions share the ports and the layout outline.
      - [0] map done, [1] configuration taken
 
 Software must write unlisted bits as zero in every revision. It reads ``ID``
-before it sets ``IRQ_ENABLE[1]``, because bit 1 does nothing in revision
-1.0. A revision 1.0 driver that writes all ones to ``IRQ_ENABLE`` breaks
-that rule, and on revision 1.1 it would receive configuration-taken
-interrupts that it never clears.
+and sets ``IRQ_ENABLE[1]`` only where ``ID[7:0]`` is 2 or more, because bit
+1 does nothing in release 1.0. A release 1.0 driver that writes all ones to
+``IRQ_ENABLE`` breaks that rule, and on revision 1.1 it would receive
+configuration-taken interrupts that it never clears. A release 1.0 driver
+that tests ``IRQ_STATUS`` as a whole also fails on revision 1.1, because bit
+1 is set after every transfer whether or not it is enabled (as bit 0 is set
+after every map), so ``IRQ_STATUS`` reads 0x2 or 0x3 there. Drivers test
+and clear the bits they know, one by one. Bit 1 is set after every reset
+too, when the core takes the values sent after it, so software clears bit 1,
+or writes its configuration, before it enables bit 1.
 
 ``IRQ_STATUS[1]`` is set at the ``clk_apb`` edge at which ``STATUS[1]``
 (transfer outstanding) falls while the register side sees the core running.
@@ -656,10 +673,21 @@ enable write at the same edge as the register.
        and the bit is cleared. It is set again when the transfer that
        carries that write completes.
    * - a write of 1 to ``IRQ_STATUS[1]`` and then a threshold or
-       ``MOTION`` write, in either order, with or without a transfer
-       outstanding, and with any number of idle cycles between them
+       ``MOTION`` write, with or without a transfer outstanding, and with
+       any number of idle cycles between them
      - the bit is clear after the second write and is next set by the
        transfer that carries the threshold or ``MOTION`` write
+   * - a threshold or ``MOTION`` write and then a write of 1 to
+       ``IRQ_STATUS[1]``
+     - The configuration write has already cleared the bit. If the
+       transfer that carries it is still outstanding when the clear is
+       taken, the bit is set when it completes. If it has completed, the
+       clear removes its only report and nothing sets the bit again, so
+       software must not clear bit 1 after a configuration write.
+   * - a read of ``IRQ_STATUS`` and a set of bit 1
+     - A read returns the register as it stood before the edge that ends
+       its setup phase, so a set at that edge or later shows in the next
+       read. Software clears only the bits that its read returned set.
 
 .. list-table:: Resets and the new bits
    :header-rows: 1

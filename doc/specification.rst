@@ -1044,3 +1044,32 @@ the chip's grid and the block's grid add there. We give the block 1.5%,
 measured from its TopMetal1 pins to the cell rails, and leave 1.5% for the
 chip's network down to those pins. The sign-off run measures the block's
 share with the activity of the bench workload.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the configuration-taken interrupt and reads 0x5447_4D02
+from ``ID``. Its registers are given in the interface description. The
+change is confined to ``tgm_regs``, where ``IRQ_ENABLE`` and ``IRQ_STATUS``
+gain bit 1 and the read data of ``ID``, ``IRQ_ENABLE`` and ``IRQ_STATUS``
+change. Bit 1 is set at the edge at which the configuration request falls
+with the acknowledge seen, the core seen running and nothing left unsent::
+
+    config_taken = config_request & config_ack_seen & core_running
+                   & ~config_unsent & ~config_write
+
+Bit 1 is cleared by a write of 1 to it and by every threshold or ``MOTION``
+write (``config_write``). A set wins over a write of 1, and never meets a
+configuration write, because that write keeps a transfer outstanding. ``apb_irq`` is registered from the
+next values of both bits and both enables.
+
+The release 1.0 RTL stays frozen. The change is a patch
+(``eco/rev_1_1_rtl.patch``) applied to a copy of the RTL and the model,
+and it reaches the layout as an ECO on the routed engineering model
+(``eco/rev11_edit.tcl``). The ECO adds the same logic as gates beside the
+register logic and two scan flip-flops, ``irq_status[1]`` on the leaf clock
+net of ``irq_status`` and ``irq_enable[1]`` on the gated clock of
+``irq_enable``. They join chain 7 between ``irq_status`` and
+``irq_enable``, which makes chain 7 two flip-flops longer. Two new flip-flops
+in the ``clk_apb`` domain change no crossing, because every signal that they
+read is already in that domain.

@@ -155,8 +155,10 @@ proc eco::apply_rev11 {} {
   set request [[eco::pin_net $request_flop Q] getName]
   set ack_seen [[eco::pin_net $ack_flop Q] getName]
   set running [[eco::pin_net $running_flop Q] getName]
-  set unsent [[eco::pin_net $unsent_flop Q] getName]
-  set unsent_next [[eco::pin_net $unsent_flop D] getName]
+  # config_unsent resets to 1 on a flip-flop that resets to 0, so the
+  # flip-flop holds its inverse, and its D pin the inverse of the next state.
+  set sent [[eco::pin_net $unsent_flop Q] getName]
+  set sent_next [[eco::pin_net $unsent_flop D] getName]
   set pready [[eco::pin_net $pready_flop Q] getName]
 
   # Address decode
@@ -196,7 +198,7 @@ proc eco::apply_rev11 {} {
   # IRQ_STATUS[1]
   set at $irq_status_flop
   eco::cell sg13g2_and3_1 eco11_taken_u1 $at [list A $request B $ack_seen C $running X eco11_acknowledged]
-  eco::cell sg13g2_nor2_1 eco11_taken_u2 $at [list A $unsent B $unsent_next Y eco11_nothing_unsent]
+  eco::cell sg13g2_and2_1 eco11_taken_u2 $at [list A $sent B $sent_next X eco11_nothing_unsent]
   eco::cell sg13g2_and2_1 eco11_taken_u3 $at [list A eco11_acknowledged B eco11_nothing_unsent X eco11_config_taken]
   eco::cell sg13g2_and3_1 eco11_clear_u1 $at [list A eco11_write B eco11_select_irq_status C $pwdata1 X eco11_clear_irq_status1]
   eco::cell sg13g2_nor2_1 eco11_clear_u2 $at [list A eco11_clear_irq_status1 B eco11_config_write Y eco11_no_clear]

@@ -1,9 +1,13 @@
 # Hand-off views of each stepping for chip integration, and their read-back checks
-HANDOFF_STEPPINGS ?= em flight
+HANDOFF_STEPPINGS ?= em flight em_rev11 flight_rev11
 HANDOFF_VARIANT_em ?= em
 HANDOFF_VARIANT_flight ?= flight
 HANDOFF_CONFIG_em ?= signoff/tgm.toml
 HANDOFF_CONFIG_flight ?= signoff/tgm_flight.toml
+HANDOFF_VARIANT_em_rev11 ?= em_rev11
+HANDOFF_VARIANT_flight_rev11 ?= flight_rev11
+HANDOFF_CONFIG_em_rev11 ?= signoff/tgm_rev11.toml
+HANDOFF_CONFIG_flight_rev11 ?= signoff/tgm_rev11_flight.toml
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/tgm
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_THREADS ?= 2

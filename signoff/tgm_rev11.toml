@@ -16,14 +16,16 @@ odb = "$results/$variant/6_final.odb"
 gds = "$results/$variant/6_final.gds"
 
 # Revision 1.1 starts from the signed-off engineering model. The ECO adds
-# gates and the two new interrupt flip-flops to u_regs, so the logic and the
-# clock tree change. It removes and moves no start cell, so nothing is listed
-# under except, where a name that matches no change would fail. Ports, pins,
-# outline and the grid's top layer and vias are held.
+# gates and two scan flip-flops to u_regs, so the logic changes. Every start
+# cell keeps its place, and the clock tree keeps its buffers and places: the
+# two new flip-flops are its only new sinks. Ports, pins, outline and the
+# grid's top layer and vias are held.
 [frozen]
 start = "$results/em/6_final.odb"
-keep = ["placement", "ports", "pins", "pin_order", "outline"]
+keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
+except = ["u_regs.irq_enable[1]$_DFF_PN0_", "u_regs.irq_status[1]$_DFF_PN0_"]
+reason = "the revision 1.1 interrupt flip-flops join the clock nets of irq_enable and irq_status"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
