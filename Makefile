@@ -6,7 +6,7 @@ CONFIG := signoff/tgm.toml
 
 .PHONY: test ci-signoff vectors-check bench lint early power-sources signoff clean
 
-test: vectors-check ci-signoff place check-floorplan check-floorplan-cases early
+test: vectors-check ci-signoff rev11-bench place check-floorplan check-floorplan-cases early
 
 # Reference model and scenario files
 vectors-check:

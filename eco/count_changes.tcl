@@ -2,6 +2,7 @@
 set start_file [expr { [info exists ::env(ECO_BEFORE)] ? $::env(ECO_BEFORE) : "" }]
 set final_file [expr { [info exists ::env(ECO_AFTER)] ? $::env(ECO_AFTER) : "" }]
 set limit_percent [expr { [info exists ::env(ECO_LIMIT_PERCENT)] ? $::env(ECO_LIMIT_PERCENT) : 3.0 }]
+set new_sinks [expr { [info exists ::env(ECO_NEW_SINKS)] && $::env(ECO_NEW_SINKS) ne "" ? $::env(ECO_NEW_SINKS) : 0 }]
 foreach file [list $start_file $final_file] {
   if { $file eq "" || ![file readable $file] } {
     puts "CHANGES FAIL: missing database '$file'"
@@ -138,7 +139,8 @@ puts [format "changes: %d decap cells at the start, %d of them unchanged, %d in 
 
 # Clock tree
 # Clock buffers may be resized, but none is added, removed or moved, and no
-# clock net gains or loses a pin.
+# clock net loses a pin. A functional ECO may join exactly ECO_NEW_SINKS added
+# flip-flops to existing clock nets by their clock pins, and no other pin.
 lassign [clock_tree $start_block] start_nets start_tree
 lassign [clock_tree $final_block] final_nets final_tree
 foreach name $start_tree {
@@ -153,12 +155,38 @@ foreach name $final_tree {
     fail "clock-tree cell $name was added"
   }
 }
+set sinks_added 0
 dict for {name pins} $start_nets {
   if { ![dict exists $final_nets $name] } {
     fail "clock net $name is gone"
-  } elseif { [dict get $final_nets $name] ne $pins } {
-    fail "clock net $name was reconnected"
+    continue
   }
+  set final_pins [dict get $final_nets $name]
+  if { $final_pins eq $pins } {
+    continue
+  }
+  foreach pin $final_pins {
+    if { $pin in $pins } {
+      continue
+    }
+    set inst_name [join [lrange [split $pin /] 0 end-1] /]
+    set inst [$final_block findInst $inst_name]
+    if { [lindex [split $pin /] end] eq "CLK" && ![dict exists $start_cells $inst_name]
+         && $inst ne "NULL" && [string match {sg13g2_*df*} [[$inst getMaster] getName]] } {
+      puts "changes: clock net $name gained the new flip-flop $inst_name"
+      incr sinks_added
+    } else {
+      fail "clock net $name gained $pin"
+    }
+  }
+  foreach pin $pins {
+    if { $pin ni $final_pins } {
+      fail "clock net $name lost $pin"
+    }
+  }
+}
+if { $sinks_added != $new_sinks } {
+  fail "$sinks_added new flip-flops joined clock nets, $new_sinks expected"
 }
 foreach name [dict keys $final_nets] {
   if { ![dict exists $start_nets $name] } {
@@ -176,4 +204,9 @@ if { [llength $failures] } {
   puts "CHANGES FAIL: $shown"
   exit 1
 }
-puts [format "CHANGES PASS: %.2f %% of the cells changed, clock tree unchanged" $percent]
+if { $sinks_added } {
+  puts [format "CHANGES PASS: %.2f %% of the cells changed, clock tree unchanged but for %d new flip-flops" \
+    $percent $sinks_added]
+} else {
+  puts [format "CHANGES PASS: %.2f %% of the cells changed, clock tree unchanged" $percent]
+}

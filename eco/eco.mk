@@ -84,9 +84,10 @@ eco-round:
 	$(eco_round)
 
 # Flight against em: at most 3% of the cells changed, clock tree untouched
-# $(call check_eco,START,STEPPING) counts the changes from START
+# $(call check_eco,START,STEPPING[,NEW_SINKS]) counts the changes from START,
+# where NEW_SINKS added flip-flops may join the clock nets
 check_eco = $(call check_run,CHANGES,eco_changes_$(1)_$(2), \
-  ECO_BEFORE=$(ECO_RESULTS)/$(1)/6_final.odb ECO_AFTER=$(ECO_RESULTS)/$(2)/6_final.odb \
+  ECO_BEFORE=$(ECO_RESULTS)/$(1)/6_final.odb ECO_AFTER=$(ECO_RESULTS)/$(2)/6_final.odb ECO_NEW_SINKS=$(3) \
   $(CHECK_OPENROAD) eco/count_changes.tcl)
 
 check-eco:
@@ -116,6 +117,10 @@ check-eco-cases:
 	  ECO_BEFORE=$(ECO_RESULTS)/em/6_final.odb ECO_AFTER=$(ECO_RESULTS)/em/6_final.odb \
 	  ECO_FAULT=tests/cases/eco_clock_buffer_moved.tcl $(CHECK_OPENROAD) eco/count_changes.tcl, \
 	  ^changes: clock-tree cell clkbuf_leaf_.* was moved)
+	@$(call check_case,CHANGES,eco_clock_net_gains_buffer, \
+	  ECO_BEFORE=$(ECO_RESULTS)/em/6_final.odb ECO_AFTER=$(ECO_RESULTS)/em/6_final.odb ECO_NEW_SINKS=2 \
+	  ECO_FAULT=tests/cases/eco_clock_net_gains_buffer.tcl $(CHECK_OPENROAD) eco/count_changes.tcl, \
+	  ^changes: clock net clknet_.* gained eco_case_buffer/A)
 	@$(call check_case,FLIGHT_SDC,eco_flight_sdc_hold_40ps, \
 	  $(call eco_orfs,em) run RUN_SCRIPT=$(CURDIR)/eco/check_flight_sdc.tcl RUN_LOG_NAME_STEM=check_flight_sdc_case \
 	  CHECK_ODB=$(ECO_RESULTS)/em/6_final.odb CHECK_SDC=$(CURDIR)/tests/cases/eco_flight_sdc_hold_40ps.sdc, \

@@ -109,12 +109,11 @@ $(ECO_RESULTS)/em_rev11/6_final.odb: $(ECO_RESULTS)/em/6_final.odb $(ECO_SCRIPTS
 	$(MAKE) --no-print-directory eco-round ECO_START=em ECO_TARGET=em_rev11 ECO_SDC=$(EM_SDC) \
 	  ECO_EDIT_TCL=$(REV11_EDIT) ECO_SCAN_CHAINS=$(REV11_BASE_CHAINS) ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.0
 
-# The flight stepping's count is held to 3% against em 1.1, and also taken
-# against em 1.0 for the record.
+# The flight stepping's count is held to 3% against em 1.1. rev11-checks also
+# takes it against em 1.0.
 flight-rev11: $(ECO_RESULTS)/flight_rev11/6_final.odb
 	@status=0; \
 	$(call check_eco,em_rev11,flight_rev11) || status=1; \
-	$(call check_eco,em,flight_rev11) || status=1; \
 	{ $(call check_flight_sdc,flight_rev11); } || status=1; \
 	exit $$status
 
@@ -131,5 +130,5 @@ rev11-checks: rev11-src $(REV11_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -k checks CHECK_VARIANT=$(REV11_STEPPING) \
 	  CHECK_DESIGN_JSON=$(REV11_WORK)/design.json FOURSTATE_NETLIST=$(REV11_SYNTH_NETLIST) \
 	  SCAN_CHAINS=$(REV11_CHAINS) || status=1; \
-	$(call check_eco,em,em_rev11) || status=1; \
+	$(call check_eco,em,$(REV11_STEPPING),2) || status=1; \
 	exit $$status
