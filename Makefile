@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tgm.toml
 
-.PHONY: test ci-signoff vectors-check bench lint early power-sources signoff clean
+.PHONY: test ci-signoff vectors-check bench lint early power-sources signoff signoff-rev11 clean
 
 test: vectors-check ci-signoff rev11-bench place check-floorplan check-floorplan-cases early
 
@@ -61,11 +61,17 @@ signoff:
 	$(MAKE) flight || status=1; \
 	$(SIGNOFF) run $(FLIGHT_CONFIG) --record --out build/signoff/tgm-flight || status=1; \
 	$(MAKE) -k checks CHECK_VARIANT=flight || status=1; \
+	$(MAKE) signoff-rev11 || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# Revision 1.1 of both steppings, on the engineering model of release 1.0
+signoff-rev11:
+	status=0; \
 	$(MAKE) rev11-src rev11-synth em-rev11 || status=1; \
 	$(SIGNOFF) run $(REV11_CONFIG) --record --out build/signoff/tgm-rev11 || status=1; \
 	$(MAKE) -k rev11-checks REV11_STEPPING=em_rev11 || status=1; \
 	$(MAKE) flight-rev11 || status=1; \
 	$(SIGNOFF) run $(REV11_FLIGHT_CONFIG) --record --out build/signoff/tgm-rev11-flight || status=1; \
 	$(MAKE) -k rev11-checks REV11_STEPPING=flight_rev11 || status=1; \
-	$(MAKE) handoff || status=1; \
 	exit $$status
