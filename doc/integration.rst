@@ -8,9 +8,9 @@ clocks, ``clk_core`` at 116 MHz and ``clk_apb`` at 50 MHz, and has full scan.
 The ports and their rules are set out in the interface description, and the
 design, floorplan and grid in the block specification.
 
-The figures below come from sign-off run 3, which built both steppings from
-a clean checkout. They are the engineering model's unless the flight
-stepping is named.
+The figures below come from sign-off run 4, which built release 1.0 from a
+clean checkout and revision 1.1 on its engineering model. They are the
+engineering model's of release 1.0 unless another stepping is named.
 
 Steppings
 ---------
@@ -45,21 +45,68 @@ touching the chip's floorplan or grid.
    * - netlist, layout, parasitics, timing models
      - its own
      - its own
-   * - setup slack, slow corner (sign-off run 3)
+   * - setup slack, slow corner (sign-off run 4)
      - +1.050 ns
      - +1.098 ns
-   * - hold slack, fast corner (sign-off run 3)
+   * - hold slack, fast corner (sign-off run 4)
      - +0.031 ns
      - +0.032 ns
    * - cells changed against ``em``
      - -
      - 31 of 38,164 (0.08%)
 
+Revision 1.1
+------------
+
+Revision 1.1 adds the configuration-taken interrupt (``IRQ_ENABLE[1]``,
+``IRQ_STATUS[1]``) and reads 0x5447_4D02 from ``ID``. Its registers and their
+rules are in the interface description, section Revision 1.1. The change
+reached the signed-off layout as a functional ECO on the routed engineering
+model of release 1.0, so both revisions share the outline, the pins, the
+macros, the power grid and the clock tree's buffers, and the hand-off views
+of one can replace the other's without touching the chip's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - ``em_rev11``
+     - ``flight_rev11``
+   * - start
+     - ``em`` of release 1.0
+     - ``em_rev11``, by the flight ECO unchanged
+   * - RTL
+     - release 1.0 with ``eco/rev_1_1_rtl.patch``
+     - the same
+   * - cells added by the change
+     - 39 against ``em``: 37 of the change and 2 repair buffers
+     - 30 added and 1 resized against ``em_rev11``, as in release 1.0
+   * - chain 7
+     - 237 flip-flops (235 in release 1.0)
+     - 237
+   * - setup slack, slow corner (sign-off run 4)
+     - +1.049 ns
+     - +1.098 ns
+   * - hold slack, fast corner (sign-off run 4)
+     - +0.031 ns
+     - +0.032 ns
+
+The differences at the ports are confined to APB: ``ID`` and the two
+interrupt registers read differently, and ``apb_irq`` can rise for a taken
+configuration once ``IRQ_ENABLE[1]`` is set. The new flip-flops sit in chain
+7 between ``u_regs/irq_status`` and ``u_regs/irq_enable``, so a chip-level
+scan pattern set must be regenerated for revision 1.1 from its own netlist
+and chain description (``scan_chains.txt`` in the revision's results). The
+hand-off views of revision 1.1 are in ``build/handoff/em_rev11/`` and
+``build/handoff/flight_rev11/``.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each stepping into
-``build/handoff/em/`` and ``build/handoff/flight/``. Each folder holds the
+``build/handoff/em/``, ``build/handoff/flight/``, ``build/handoff/em_rev11/``
+and ``build/handoff/flight_rev11/``. Each folder holds the
 files below and a ``README.txt`` that names the commit, the routed database
 and the sign-off configuration it was made from, with the results of the
 read-back checks.
@@ -357,7 +404,7 @@ order come from the flow. The table gives them for sign-off run 3, which has
      - 633
    * - 7
      - ``clk_apb``
-     - 235
+     - 235, and 237 in revision 1.1
 
 The flow's scan report (``scan_chains.txt`` among the flow reports) lists
 each chain from ``scan_in`` to ``scan_out``, and the netlist holds the same

@@ -154,3 +154,35 @@ that figure. Records of each run are beside this file.
      - 0
      - 0
      - 603,849
+   * - ``signoff_run_4``, engineering model (one ``make signoff`` from empty, commit 1cbd3e5)
+     - sign-off, SIGNOFF PASS, every own and hand-off check
+     - +1.050
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 603,620
+   * - ``signoff_run_4``, flight stepping
+     - sign-off, SIGNOFF PASS, every own and hand-off check
+     - +1.098
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 603,849
+   * - ``signoff_run_4``, revision 1.1 engineering model (``eco_rev11``, commit d77f51d)
+     - sign-off, SIGNOFF PASS
+     - +1.049
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 604,104
+   * - ``signoff_run_4``, revision 1.1 flight stepping (flight ECO on ``em_rev11``)
+     - sign-off, SIGNOFF PASS
+     - +1.098
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 604,333
