@@ -22,51 +22,64 @@ shaded by placement density. Wiring and the supply grid are left out.
 
 ## Status
 
-Two steppings are delivered from the same RTL. The engineering model (`em`)
-is the routed base closed on the sign-off extraction. The flight stepping
-(`flight`) is an ECO of at most 3% of its cells that raises the hold
+Four steppings are delivered. Release 1.0 has the engineering model (`em`),
+the routed base closed on the sign-off extraction, and the flight stepping
+(`flight`), an ECO of at most 3% of its cells that raises the hold
 uncertainty to 60 ps and cuts the data-net transition limit to 0.8 ns.
+Revision 1.1 adds the configuration-taken interrupt and reads 0x5447_4D02
+from `ID`. It is a functional ECO on the routed `em` of release 1.0
+(`em_rev11`), and its flight stepping (`flight_rev11`) is the same flight ECO
+on that. The release 1.0 RTL stays frozen, and revision 1.1 is a patch in
+`eco/` applied to a copy of it.
 
-**Release 1.0, not signed off in full.** Sign-off run 3 gave SIGNOFF PASS
-for `tgm` (em) and `tgm-flight`, and `signoff run --release` passed on both
-configurations. Every own check on both layouts passed (four-state reset,
-final, clock-pin slew, scan shift, the flight change count and the flight
-SDC check). One own check of the hand-off views misses by 0.6 ps (see Open
-items), so `make signoff` ends with a failure and the release is not called
-signed off until that check passes. Release 1.0 was built at commit ad85c65,
-and the later commits change only documents, run records, a measurement
-script that `make signoff` does not use, and the hand-off target's handling
-of a failed check.
+**Release 1.0 is signed off**, from sign-off run 4 (`runs/signoff_run_4.rst`)
+at commit 1cbd3e5: one `make signoff` from an empty build folder on a clean
+clone, with the locked limits beside it, exited 0 in 2 h 0 min at eight
+threads. It gave SIGNOFF PASS for `tgm` (em, lock check passing) and
+`tgm-flight`, every own check on both layouts passed, and every hand-off
+check passed, the written SDC now within 0.15 ps (em) and 0.30 ps (flight)
+of the block's own timing at every corner. `signoff run --release` passed on
+both configurations. The later commits add revision 1.1 and its make
+targets, let the change count admit a stated number of new flip-flops on the
+clock nets (none for release 1.0, which is judged as before), and change
+documents. None of them changes an input of release 1.0's databases.
+
+**Release 1.1** is revision 1.1 at commit d77f51d, built in sign-off run 4 by
+`make signoff-rev11` and `make handoff` in a second clone on that run's `em`
+database: SIGNOFF PASS for `tgm-rev11` and `tgm-rev11-flight`, also with
+`--release`, every own check on both, and every hand-off check of both. It
+was not built by the
+same `make signoff` as release 1.0 from an empty folder (see Open items).
 
 ## Targets and results
 
-Figures from sign-off run 3 (`runs/signoff_run_3.rst`) at commit ad85c65 (`make signoff` on a clean clone), on
-the slow corner (1.08 V, 125 C) for setup and the fast corner for hold.
+Figures from sign-off run 4 (`runs/signoff_run_4.rst`): release 1.0 at
+commit 1cbd3e5 and revision 1.1 at commit d77f51d. Setup is at the slow
+corner (1.08 V, 125 C) and hold at the fast corner.
 
-| target | required | em | flight |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (also with `--release`) | PASS |
-| core clock | 8.62 ns, setup slack >= 0, 0.26 ns uncertainty | +1.050 ns | +1.098 ns |
-| hold, slow and fast | >= 0 with 40 ps (em) or 60 ps (flight) | +0.031 ns | +0.032 ns |
-| APB clock | 20 ns | met | met |
-| scan shift, both clocks at 40 ns, `scan_en` timed | >= 0 | +19.408 ns setup, +0.031 ns hold | +19.410 ns setup, +0.032 ns hold |
-| data-net transition | 1.2 ns (em), 0.8 ns (flight), and the SRAM pins' 0.595 ns | none over | none over |
-| capacitance, fanout | Liberty limits, 8 | none over | none over |
-| cells changed by the flight ECO | <= 3% | - | 31 of 38,164 (0.08%): 30 added, 1 resized, none moved; clock tree, macros, pins, grid unchanged |
-| hold buffers | < 8% of cell area | 1.90% | 1.90% |
-| utilisation, aspect | about 54%, about 1.6 | 54.1%, 1.599 | 54.1%, 1.599 |
-| die area | 2.81 to 2.91 mm2 | 2.859 mm2 | 2.859 mm2 |
-| port budgets, point / map / APB / scan | 3.45 / 4.3 / 9 / 3.45 ns, 12 ns in shift | in the SDC, no miss | no miss |
-| pins | pin-order file, north Metal4, west Metal3 | in order | unchanged |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required |
-| static IR drop | <= 3% per rail | 0.042% (assumed chip straps) | 0.042% |
-| decoupling | | 2,998 decap cells, about 100 pF | unchanged |
-| intake throughput | >= 1 point per cycle | 1.0 | 1.0 |
-| sweep time | <= 1.06 x 1,024 x 24 cycles | ratio 1.046 | same RTL |
-| synthesized cells | <= 62,000 (about 31,000 planned) | 29,928 | 29,928 |
-| DRC, LVS, antennas | clean | clean | clean |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.6%; 30 of 30 and 20 of 20 | same bench |
-| own checks (four-state, final, clock-pin slew, scan shift) | pass | pass | pass, and the change count and flight SDC check |
+| target | required | em | flight | em_rev11 | flight_rev11 |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (also `--release`) | PASS (also `--release`) | PASS (also `--release`) | PASS (also `--release`) |
+| core clock | 8.62 ns, setup slack >= 0, 0.26 ns uncertainty | +1.050 ns | +1.098 ns | +1.049 ns | +1.098 ns |
+| hold, slow and fast | >= 0 with 40 ps (em) or 60 ps (flight) | +0.031 ns | +0.032 ns | +0.031 ns | +0.032 ns |
+| APB clock | 20 ns | met | met | met | met |
+| scan shift, both clocks at 40 ns, `scan_en` timed | >= 0 | met | met | met | met |
+| data-net transition | 1.2 ns (em), 0.8 ns (flight), and the SRAM pins' 0.595 ns | none over | none over | none over | none over |
+| capacitance, fanout | Liberty limits, 8 | none over | none over | none over | none over |
+| cells changed | <= 3% (flight against its em) | - | 31 of 38,164 (0.08%) | 39 against em (0.10%), 2 new flip-flops on existing clock nets | 31 against em_rev11 (0.08%), 70 against em (0.18%) |
+| hold buffers | < 8% of cell area | 1.90% | 1.90% | 1.90% | 1.90% |
+| utilisation, aspect | about 54%, about 1.6 | 54.1%, 1.599 | 54.1%, 1.599 | 54.1%, 1.599 | 54.1%, 1.599 |
+| die area | 2.81 to 2.91 mm2 | 2.859 mm2 | 2.859 mm2 | 2.859 mm2 | 2.859 mm2 |
+| port budgets, point / map / APB / scan | 3.45 / 4.3 / 9 / 3.45 ns, 12 ns in shift | in the SDC, no miss | no miss | no miss | no miss |
+| written SDC against the block's timing | within 1 ps, every port, three corners | 0.15 ps | 0.30 ps | 0.13 ps | 0.31 ps |
+| pins, routing layers | pin-order file; signals Metal1 to Metal5, nothing on TopMetal2 | as required | unchanged | unchanged | unchanged |
+| static IR drop | <= 3% per rail | 0.042% (assumed chip straps) | 0.042% | 0.042% | 0.042% |
+| decoupling | | 2,998 decap cells, about 100 pF | unchanged | unchanged | unchanged |
+| intake throughput, sweep time | >= 1 point per cycle, <= 1.06 x 1,024 x 24 cycles | 1.0, ratio 1.046 | same RTL | 1.0, ratio 1.046 | same RTL as em_rev11 |
+| synthesized cells | <= 62,000 (about 31,000 planned) | 29,928 | 29,928 | 29,958 | 29,958 |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.6%; 30 and 20 | same bench | 99.3% / 98.6%; 30 and 20 (revision 1.1 bench) | same bench |
+| own checks (four-state, final, clock-pin slew, scan shift) | pass | pass | pass, and the flight SDC check | pass, chain 7 at 237 | pass, and the flight SDC check |
 
 SRAM timing and power come from the kit's Liberty views, so the macro path
 and power figures are estimates. The IR-drop figure assumes chip TopMetal2
@@ -76,29 +89,25 @@ straps every 200 um per net (`scripts/power_sources.tcl`).
 
 Nothing is pending in `signoff/pending`. These misses and limits stand:
 
-- Hand-off SDC check (own check, `make handoff`): the written SDC counts the
-  port budgets from one reference register per clock, the one nearest the
-  mean clock arrival, and on the engineering model that register stands
-  1.3 to 1.6 ps from the mean. Worst setup slack then differs from the
-  project's SDC by 1.59 ps at the slow corner and 1.26 ps at the fast one
-  (1.58 ps on the flight stepping), against the check's 1 ps, while hold
-  agrees exactly. The check fails and stays as it is. The views of both
-  steppings are written all the same, without their `README.txt`.
-
+- Release 1.1 was not built by one `make signoff` from an empty build folder
+  together with release 1.0. `make signoff` now builds all four steppings,
+  but the run that gave its figures built revision 1.1 in a second clone on
+  a copy of sign-off run 4's `em` database, to fit the session.
 - The flight stepping's 60 ps and 0.8 ns cannot be stated in its sign-off
   configuration, because an included file cannot override the locked 1.2 ns
   and a clock entry with 60 ps did not bind. They stand in the flight SDCs,
   which the sign-off command reads, and `eco/check_flight_sdc.tcl` holds the
   SDCs to them.
-- The map-port latency check cannot tell at the ports whether a one-cycle
-  wait during a merge was a real merge access, so a needless wait there
-  would pass.
+- The map-port latency check knows at the ports only whether a merge that
+  reads the finished map can be running. A needless one-cycle wait during
+  such a merge still passes. A monitor bound to the map macros was refused
+  by the sign-off command as reaching inside the design (design review R7).
+- Revision 1.1 review: the reference model's register side is compared with
+  the design by no run (row V2), the exact edge of the core-reset window and
+  the motion lost in it are not tested (V8, V9, V11), and the bench accepts
+  read data from either of two edges (V7).
 - The hand-off checks compare the abstract with the layout by pins and
-  outline only, do not read `tgm_pwr.v` back, and check the written SDC at
-  the slow and fast corners only.
-- The sign-off command ran in a clean clone that has no locked limits
-  beside it, so its lock check was not applicable there. `signoff lock`
-  passed in the work tree on the same commit.
+  outline only and do not read `tgm_pwr.v` back.
 - 2,998 decap cells (about 100 pF, an estimate) sit where the static drop
   is highest, in the logic between the banks, and none in the bank channels
   or at the SRAM supply pins (block specification, Decoupling).
@@ -124,7 +133,7 @@ um2 of cells and 902,805 um2 of macros at 54% and 1.6 to 1, the core is
 | `tests/cases/` | scenario vectors from the model, and the bad inputs of the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes, base and flight |
 | `flow/` | ORFS configuration and the team's hooks |
-| `eco/` | ECO rounds on the routed database (closure and flight stepping) and the change count |
+| `eco/` | ECO rounds on the routed database (closure, flight stepping, revision 1.1 edit), the change count, and the revision 1.1 patches of the RTL, model and bench |
 | `scripts/` | own checks, measurement scripts and the hand-off views |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -141,16 +150,21 @@ with its Python module (`$PYTHON_EXE`), Python 3.11 and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: scenario files against the model, sign-off of lock, design, bench and mutants, the flow through global placement, the floorplan check and its bad inputs, early sign-off on the placed database |
+| `make test` | the CI set: scenario files against the model, sign-off of lock, design, bench and mutants for release 1.0 and revision 1.1, the flow through global placement, the floorplan check and its bad inputs, early sign-off on the placed database |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make gds` | the base flow to a routed GDS |
 | `make em` | two ECO rounds on the base against the sign-off extraction: the engineering model |
 | `make flight` | two ECO rounds on `em` under the flight constraints, the change count and the flight SDC check |
 | `make checks CHECK_VARIANT=em` | the own checks on one stepping |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both steppings in `build/handoff/`, read back and compared |
+| `make rev11-src`, `make rev11-bench` | the revision 1.1 copy of RTL, model and bench in `build/rev11/`, and its bench, coverage and mutants |
+| `make rev11-synth` | synthesis of the revision 1.1 RTL, which its ECO netlist is proved against |
+| `make em-rev11`, `make flight-rev11` | the revision 1.1 ECO on `em`, and the flight ECO on that with its change count and flight SDC check |
+| `make rev11-checks REV11_STEPPING=em_rev11` | the own checks on a revision 1.1 stepping, and its change count against `em` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of all four steppings in `build/handoff/`, read back and compared |
 | `make layout-picture FLOW_VARIANT=em` | the layout picture and a bank-channel view |
-| `make signoff` | everything above from the RTL, with both sign-off runs (`--record`) and the own checks |
+| `make signoff-rev11` | revision 1.1 of both steppings on `em`, with their sign-off runs (`--record`) and own checks |
+| `make signoff` | everything above from the RTL, with the four sign-off runs (`--record`) and the own checks |
 
 `build/` holds every result and is never committed. CI runs `.ci/run`, which
 calls `make test`.
