@@ -80,13 +80,12 @@ rev11-bench: rev11-src
 	$(SIGNOFF) run $(REV11_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-rev11-ci
 
 # Synthesis of the patched RTL, which the ECO netlist is proved against. The
-# variant is cleared first, because ORFS judges its steps by date alone.
+# flow's synthesis stage is keyed on the copy's content, so the sub-make
+# redoes it only when the patched sources or the flow change.
 rev11-synth: $(REV11_SYNTH_NETLIST)
 
-$(REV11_SYNTH_NETLIST): $(REV11_WORK)/design.json flow/config.mk flow/post_synth.tcl flow/sdc_check.tcl \
-  flow/tgm_flow.sdc constraints/tgm_func.sdc
-	rm -rf $(foreach folder,results logs reports objects,$(FLOW_WORK)/$(folder)/ihp-sg13g2/tgm/$(REV11_SYNTH_VARIANT))
-	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(REV11_SYNTH_VARIANT) \
+$(REV11_SYNTH_NETLIST): FORCE $(REV11_WORK)/design.json
+	$(MAKE) --no-print-directory -j1 synth FLOW_VARIANT=$(REV11_SYNTH_VARIANT) \
 	  DESIGN_JSON=$(CURDIR)/$(REV11_WORK)/design.json FLOW_CORES=$(REV11_THREADS)
 	@grep -q 'irq_enable\[1\]' $@ && grep -q 'irq_status\[1\]' $@ || \
 	  { echo "REV11 FAIL: $@ lacks the revision 1.1 interrupt registers"; rm -f $@; exit 1; }
@@ -105,8 +104,11 @@ REV11_FLIGHT_CONFIG = signoff/tgm_rev11_flight.toml
 
 em-rev11: $(ECO_RESULTS)/em_rev11/6_final.odb
 
-$(ECO_RESULTS)/em_rev11/6_final.odb: $(ECO_RESULTS)/em/6_final.odb $(ECO_SCRIPTS) $(REV11_EDIT) $(EM_SDC)
-	$(MAKE) --no-print-directory eco-round ECO_START=em ECO_TARGET=em_rev11 ECO_SDC=$(EM_SDC) \
+$(ECO_KEYS)/em_rev11.key: FORCE $(ECO_KEYS)/em.key
+	$(call write_key,$(ECO_KEY_INPUTS) eco/rev11.mk eco/rev11_edit.tcl $(ECO_KEYS)/em.key,)
+
+$(ECO_RESULTS)/em_rev11/6_final.odb: $(ECO_KEYS)/em_rev11.key | $(ECO_RESULTS)/em/6_final.odb
+	$(MAKE) --no-print-directory -j1 eco-round ECO_START=em ECO_TARGET=em_rev11 ECO_SDC=$(EM_SDC) \
 	  ECO_EDIT_TCL=$(REV11_EDIT) ECO_SCAN_CHAINS=$(REV11_BASE_CHAINS) ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.0
 
 # The flight stepping's count is held to 3% against em 1.1. rev11-checks also
@@ -117,8 +119,10 @@ flight-rev11: $(ECO_RESULTS)/flight_rev11/6_final.odb
 	{ $(call check_flight_sdc,flight_rev11); } || status=1; \
 	exit $$status
 
-$(ECO_RESULTS)/flight_rev11/6_final.odb: $(ECO_RESULTS)/em_rev11/6_final.odb $(ECO_SCRIPTS) $(FLIGHT_SDC) \
-  $(CURDIR)/constraints/tgm_flight_func.sdc
+$(ECO_KEYS)/flight_rev11.key: FORCE $(ECO_KEYS)/em_rev11.key
+	$(call write_key,$(FLIGHT_KEY_INPUTS) $(ECO_KEYS)/em_rev11.key,)
+
+$(ECO_RESULTS)/flight_rev11/6_final.odb: $(ECO_KEYS)/flight_rev11.key | $(ECO_RESULTS)/em_rev11/6_final.odb
 	$(call flight_rounds,em_rev11,flight_rev11)
 
 # Own checks of a revision 1.1 stepping (REV11_STEPPING), against the patched
@@ -127,7 +131,7 @@ REV11_STEPPING ?= em_rev11
 
 rev11-checks: rev11-src $(REV11_SYNTH_NETLIST)
 	@status=0; \
-	$(MAKE) --no-print-directory -k checks CHECK_VARIANT=$(REV11_STEPPING) \
+	$(MAKE) --no-print-directory -j1 -k checks CHECK_VARIANT=$(REV11_STEPPING) \
 	  CHECK_DESIGN_JSON=$(REV11_WORK)/design.json FOURSTATE_NETLIST=$(REV11_SYNTH_NETLIST) \
 	  SCAN_CHAINS=$(REV11_CHAINS) || status=1; \
 	$(call check_eco,em,$(REV11_STEPPING),2) || status=1; \

@@ -41,27 +41,23 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: handoff handoff-check handoff-check-cases handoff-stepping handoff-stepping-check \
   handoff-stepping-cases
 
-# A stepping whose check fails keeps its views, and the next stepping is
-# still built; the target fails at the end.
-handoff:
-	@status=0; \
-	for stepping in $(HANDOFF_STEPPINGS); do \
-	  $(MAKE) --no-print-directory -k handoff-stepping HANDOFF_STEPPING=$$stepping || status=1; \
-	done; \
-	exit $$status
+# Each stepping's views are keyed on its database and the scripts (see the
+# release steps in the Makefile). A stepping whose check fails keeps its
+# views, and the next stepping is still built; the target fails at the end.
+handoff: $(foreach stepping,$(HANDOFF_STEPPINGS),$(HANDOFF_DIR)/$(stepping).pass)
 
 # The checks run as part of handoff, which must come first so that two
 # sessions never build one stepping at once.
 handoff-check: handoff
 	@for stepping in $(HANDOFF_STEPPINGS); do \
-	  $(MAKE) --no-print-directory handoff-stepping-check HANDOFF_STEPPING=$$stepping || exit 1; \
+	  $(MAKE) --no-print-directory -j1 handoff-stepping-check HANDOFF_STEPPING=$$stepping || exit 1; \
 	done
 
 # Each case plants one fault, and its check must reject it.
 HANDOFF_CASE_STEPPING ?= $(firstword $(HANDOFF_STEPPINGS))
 
 handoff-check-cases: handoff
-	@$(MAKE) --no-print-directory handoff-stepping-cases HANDOFF_STEPPING=$(HANDOFF_CASE_STEPPING)
+	@$(MAKE) --no-print-directory -j1 handoff-stepping-cases HANDOFF_STEPPING=$(HANDOFF_CASE_STEPPING)
 
 ifdef HANDOFF_STEPPING
 
@@ -81,7 +77,7 @@ STEPPING_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(STEPPING_DIR)/tgm_$(corner
 STEPPING_SDCS = $(foreach mode,$(HANDOFF_MODES),$(STEPPING_DIR)/tgm_$(mode).sdc)
 STEPPING_VIEWS = $(STEPPING_DIR)/tgm.gds $(STEPPING_DIR)/tgm.lef $(STEPPING_DIR)/tgm.v \
   $(STEPPING_DIR)/tgm_pwr.v $(STEPPING_SPEFS) $(STEPPING_LIBS) $(STEPPING_SDCS)
-STEPPING_CHECKS = $(STEPPING_WORK)/abstract.pass \
+STEPPING_CHECKS = $(STEPPING_WORK)/abstract.pass $(STEPPING_WORK)/power_netlist.pass \
   $(foreach corner,$(HANDOFF_CORNERS),$(STEPPING_WORK)/model_$(corner).pass) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(STEPPING_WORK)/sdc_$(mode)_$(corner).pass))
 
@@ -202,6 +198,21 @@ $(STEPPING_WORK)/abstract.pass: $(STEPPING_DIR)/tgm.lef $(STEPPING_DIR)/tgm.gds 
 	  $(HANDOFF_OPENROAD) scripts/handoff/check_abstract.tcl)
 	@grep -a '^ABSTRACT' $(STEPPING_WORK)/abstract.log > $@
 
+# Netlist with supplies against the supply pins of the routed database
+STEPPING_SUPPLIES = $(STEPPING_WORK)/supplies.txt
+
+$(STEPPING_SUPPLIES): $(STEPPING_ODB) scripts/handoff/power_pins.tcl
+	mkdir -p $(STEPPING_WORK)
+	HANDOFF_ODB=$(STEPPING_ODB) HANDOFF_SUPPLIES=$@ $(HANDOFF_OPENROAD) scripts/handoff/power_pins.tcl \
+	  > $(STEPPING_WORK)/power_pins.log 2>&1 || { rm -f $@; tail -n 20 $(STEPPING_WORK)/power_pins.log; exit 1; }
+
+handoff_power_check = $(HANDOFF_PYTHON) scripts/handoff/check_power_netlist.py $(1) $(STEPPING_SUPPLIES) $(HANDOFF_MACROS)
+
+$(STEPPING_WORK)/power_netlist.pass: $(STEPPING_DIR)/tgm_pwr.v $(STEPPING_SUPPLIES) scripts/handoff/check_power_netlist.py
+	@$(call handoff_check,POWER_NETLIST,$(STEPPING_WORK)/power_netlist.log, \
+	  $(call handoff_power_check,$(STEPPING_DIR)/tgm_pwr.v))
+	@grep -a '^POWER_NETLIST' $(STEPPING_WORK)/power_netlist.log > $@
+
 # The model side writes its slacks, the block side compares.
 handoff_model_check = HANDOFF_CORNER=$(1) HANDOFF_LIBERTY="$(call handoff_liberty,$(1))" \
   HANDOFF_MODEL=$(STEPPING_DIR)/tgm_$(1).lib HANDOFF_NETLIST=$(STEPPING_DIR)/tgm.v \
@@ -247,7 +258,8 @@ grep -am1 '^$(1) FAIL' $(STEPPING_WORK)/cases/$(2).log || { echo "$(1) gave no v
 grep -qaE '$(strip $(4))' $(STEPPING_WORK)/cases/$(2).log || { echo "$(1) rejected the case $(2) for another reason"; exit 1; }
 endef
 
-handoff-stepping-cases: $(STEPPING_WORK)/abstract.pass $(STEPPING_WORK)/model_fast_1p32V_m40C.pass \
+handoff-stepping-cases: $(STEPPING_WORK)/abstract.pass $(STEPPING_WORK)/power_netlist.pass \
+    $(STEPPING_WORK)/model_fast_1p32V_m40C.pass \
     $(STEPPING_WORK)/sdc_func_slow_1p08V_125C.pass
 	@$(call handoff_case,ABSTRACT,handoff_abstract_pin_moved, \
 	  HANDOFF_FAULT=tests/cases/handoff_abstract_pin_moved.tcl HANDOFF_CASE_WORK=$(STEPPING_WORK)/cases \
@@ -255,6 +267,11 @@ handoff-stepping-cases: $(STEPPING_WORK)/abstract.pass $(STEPPING_WORK)/model_fa
 	  HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_TOP_LAYER=$(HANDOFF_TOP_LAYER) HANDOFF_PYTHON=$(HANDOFF_PYTHON) \
 	  $(HANDOFF_OPENROAD) scripts/handoff/check_abstract.tcl, \
 	  ^ABSTRACT: pt_valid: abstract shapes)
+	@mkdir -p $(STEPPING_WORK)/cases && sed -f tests/cases/handoff_power_netlist_vddarray_on_vss.sed \
+	  $(STEPPING_DIR)/tgm_pwr.v > $(STEPPING_WORK)/cases/tgm_pwr_vddarray_on_vss.v
+	@$(call handoff_case,POWER_NETLIST,handoff_power_netlist_vddarray_on_vss, \
+	  $(call handoff_power_check,$(STEPPING_WORK)/cases/tgm_pwr_vddarray_on_vss.v), \
+	  ^POWER_NETLIST: .* pin VDDARRAY! on VSS in the netlist)
 	@$(call handoff_case,TIMING_MODEL,handoff_timing_model_wrong_corner, \
 	  $(call handoff_model_check,fast_1p32V_m40C,$(STEPPING_WORK)/cases/model_wrong_corner, \
 	    HANDOFF_FAULT=tests/cases/handoff_timing_model_wrong_corner.tcl), \
