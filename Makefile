@@ -4,9 +4,12 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tgm.toml
 
+.DELETE_ON_ERROR:
+
 .PHONY: test ci-signoff vectors-check bench lint early power-sources signoff signoff-rev11 clean
 
-test: vectors-check ci-signoff rev11-bench place check-floorplan check-floorplan-cases early
+test: vectors-check ci-signoff rev11-bench regs-model rev11-regs-model regs-model-cases place check-floorplan \
+  check-floorplan-cases early
 
 # Reference model and scenario files
 vectors-check:
@@ -22,11 +25,13 @@ bench:
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module tgm $(shell $(PYTHON) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 
+include flow/keys.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include eco/rev11.mk
+include tests/regs_model.mk
 
 # Constraints and taps on the placed database
 early: place
@@ -42,36 +47,111 @@ power-sources:
 	cd build/power && POWER_ODB=$(abspath $(POWER_ODB)) POWER_TOML=$(CURDIR)/signoff/tgm_power.toml \
 	  openroad -exit -no_init $(CURDIR)/scripts/power_sources.tcl
 
-# Release 1.0 and revision 1.1 from the RTL: the base flow to GDS, the
-# closure round on the sign-off extraction (em), its sign-off run and own
-# checks, the flight ECO on em with its run and checks, then revision 1.1 as
-# an ECO on em and the same flight ECO on that, and the hand-off views of all
-# four steppings. A miss anywhere fails the target, but every later step
-# still runs.
-FLIGHT_CONFIG := signoff/tgm_flight.toml
+# Release 1.0 and revision 1.1 from the RTL
+# The base flow to GDS, the closure rounds on the sign-off extraction (em),
+# the flight ECO on em, revision 1.1 as an ECO on em and the same flight ECO
+# on that. Each of the four steppings then gets its sign-off run (--record),
+# its own checks and its hand-off views. Every step is keyed on the content
+# of its inputs and leaves a .pass file only when it passed, so a second call
+# redoes only what changed or failed. Steps run two at a time, but the
+# sign-off runs, which all write runs/signoff.csv, take turns, and so do the
+# own checks, which share work folders. A miss fails the target, but every
+# step that does not depend on it still runs.
+SIGNOFF_JOBS ?= 2
+RELEASE_KEYS = $(KEY_DIR)/release
+RELEASE_STEPPINGS = em flight em_rev11 flight_rev11
 EM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tgm/em
+FLIGHT_CONFIG := signoff/tgm_flight.toml
 
+RELEASE_CONFIG_em = $(CONFIG)
+RELEASE_CONFIG_flight = $(FLIGHT_CONFIG)
+RELEASE_CONFIG_em_rev11 = $(REV11_CONFIG)
+RELEASE_CONFIG_flight_rev11 = $(REV11_FLIGHT_CONFIG)
+RELEASE_NAME_em = tgm
+RELEASE_NAME_flight = tgm-flight
+RELEASE_NAME_em_rev11 = tgm-rev11
+RELEASE_NAME_flight_rev11 = tgm-rev11-flight
+RELEASE_BEFORE_flight = em
+RELEASE_BEFORE_em_rev11 = flight
+RELEASE_BEFORE_flight_rev11 = em_rev11
+
+# What a sign-off run reads beyond the stepping: the committed sources,
+# bench, model, cases, constraints and configurations, and for revision 1.1
+# the patched copy and its synthesis
+RELEASE_SOURCES = $(filter-out runs/%,$(call tracked,rtl tb model tests design.json constraints signoff doc/specification.rst))
+RELEASE_EXTRA_em_rev11 = $(REV11_WORK)/inputs.sha256 $(KEY_DIR)/flow/$(REV11_SYNTH_VARIANT)/synth.key
+RELEASE_EXTRA_flight_rev11 = $(RELEASE_EXTRA_em_rev11)
+RELEASE_AFTER_em_rev11 = $(REV11_WORK)/inputs.sha256 $(REV11_SYNTH_NETLIST)
+RELEASE_AFTER_flight_rev11 = $(RELEASE_AFTER_em_rev11)
+
+# Own checks of each stepping, and the ECO counts and flight SDC checks
+CHECK_KEY_INPUTS = scripts/checks.mk eco/eco.mk eco/rev11.mk eco/count_changes.tcl eco/check_flight_sdc.tcl \
+  flow/pin_order.cfg $(call tracked,scripts/check_* scripts/scan_shift* tests/fourstate_tb.sv) $(RELEASE_SOURCES)
+release_checks_em = $(MAKE) --no-print-directory -j1 -k checks CHECK_VARIANT=em
+release_checks_flight = $(MAKE) --no-print-directory -j1 -k checks eco-checks CHECK_VARIANT=flight ECO_CHECK_START=em
+release_checks_em_rev11 = $(MAKE) --no-print-directory -j1 -k rev11-checks CHECK_VARIANT=em_rev11 REV11_STEPPING=em_rev11
+release_checks_flight_rev11 = $(MAKE) --no-print-directory -j1 -k rev11-checks eco-checks CHECK_VARIANT=flight_rev11 \
+  REV11_STEPPING=flight_rev11 ECO_CHECK_START=em_rev11
+
+HANDOFF_KEY_INPUTS = scripts/handoff.mk $(call tracked,scripts/handoff constraints signoff)
+
+RELEASE_PASSES = $(foreach stepping,$(RELEASE_STEPPINGS), \
+  build/signoff/$(RELEASE_NAME_$(stepping)).pass build/checks/$(stepping).pass $(HANDOFF_DIR)/$(stepping).pass)
+
+.PHONY: release-passes
 signoff:
-	$(MAKE) gds
-	$(MAKE) em
-	$(MAKE) power-sources POWER_ODB=$(EM_RESULTS)/6_final.odb
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) --record --out build/signoff/tgm || status=1; \
-	$(MAKE) -k checks CHECK_VARIANT=em || status=1; \
-	$(MAKE) flight || status=1; \
-	$(SIGNOFF) run $(FLIGHT_CONFIG) --record --out build/signoff/tgm-flight || status=1; \
-	$(MAKE) -k checks CHECK_VARIANT=flight || status=1; \
-	$(MAKE) signoff-rev11 || status=1; \
-	$(MAKE) handoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) release-passes
+
+release-passes: $(RELEASE_PASSES)
 
 # Revision 1.1 of both steppings, on the engineering model of release 1.0
 signoff-rev11:
-	status=0; \
-	$(MAKE) rev11-src rev11-synth em-rev11 || status=1; \
-	$(SIGNOFF) run $(REV11_CONFIG) --record --out build/signoff/tgm-rev11 || status=1; \
-	$(MAKE) -k rev11-checks REV11_STEPPING=em_rev11 || status=1; \
-	$(MAKE) flight-rev11 || status=1; \
-	$(SIGNOFF) run $(REV11_FLIGHT_CONFIG) --record --out build/signoff/tgm-rev11-flight || status=1; \
-	$(MAKE) -k rev11-checks REV11_STEPPING=flight_rev11 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(filter %rev11.pass %rev11-flight.pass,$(RELEASE_PASSES))
+
+# Feed points
+$(RELEASE_KEYS)/power-sources.key: FORCE $(ECO_KEYS)/em.key
+	$(call write_key,scripts/power_sources.tcl $(ECO_KEYS)/em.key,)
+
+build/power/sources.pass: $(RELEASE_KEYS)/power-sources.key | $(EM_RESULTS)/6_final.odb
+	rm -f $@
+	$(MAKE) --no-print-directory -j1 power-sources POWER_ODB=$(EM_RESULTS)/6_final.odb
+	touch $@
+
+# $(call release_stepping,STEPPING)
+define release_stepping
+$(RELEASE_KEYS)/signoff-$(1).key: FORCE $(ECO_KEYS)/$(1).key build/power/sources.pass $(RELEASE_AFTER_$(1))
+	$$(call write_key,$(RELEASE_SOURCES) $(ECO_KEYS)/$(1).key $(RELEASE_EXTRA_$(1)) $(KEY_DIR)/tools.key,)
+
+# The runs take turns in a fixed order, which is also the order in which the
+# steppings are built, so that runs/signoff.csv is written the same way
+# every time. A run that failed is redone on the next call.
+build/signoff/$(RELEASE_NAME_$(1)).ran: $(RELEASE_KEYS)/signoff-$(1).key | $(ECO_RESULTS)/$(1)/6_final.odb \
+    $(if $(RELEASE_BEFORE_$(1)),build/signoff/$(RELEASE_NAME_$(RELEASE_BEFORE_$(1))).ran)
+	rm -f $$@ build/signoff/$(RELEASE_NAME_$(1)).pass
+	set -o pipefail; $$(SIGNOFF) run $(RELEASE_CONFIG_$(1)) --record --out build/signoff/$(RELEASE_NAME_$(1)) 2>&1 \
+	  | tee build/signoff/$(RELEASE_NAME_$(1)).log; echo $$$$? > build/signoff/$(RELEASE_NAME_$(1)).status
+	touch $$@
+
+build/signoff/$(RELEASE_NAME_$(1)).pass: build/signoff/$(RELEASE_NAME_$(1)).ran
+	@if test "$$$$(cat build/signoff/$(RELEASE_NAME_$(1)).status)" = 0 && \
+	    tail -n 1 build/signoff/$(RELEASE_NAME_$(1)).log | grep -q '^SIGNOFF PASS'; then touch $$@; \
+	else rm -f $$<; echo "$(RELEASE_NAME_$(1)) is not signed off: see build/signoff/$(RELEASE_NAME_$(1)).log"; exit 1; fi
+
+$(RELEASE_KEYS)/checks-$(1).key: FORCE $(ECO_KEYS)/$(1).key $(RELEASE_AFTER_$(1))
+	$$(call write_key,$(CHECK_KEY_INPUTS) $(ECO_KEYS)/$(1).key $(RELEASE_EXTRA_$(1)) $(KEY_DIR)/tools.key,)
+
+build/checks/$(1).pass: $(RELEASE_KEYS)/checks-$(1).key | $(ECO_RESULTS)/$(1)/6_final.odb
+	rm -f $$@
+	mkdir -p $$(@D)
+	flock $(KEY_DIR)/checks.lock $$(release_checks_$(1))
+	touch $$@
+
+$(RELEASE_KEYS)/handoff-$(1).key: FORCE $(ECO_KEYS)/$(1).key build/power/sources.pass
+	$$(call write_key,$(HANDOFF_KEY_INPUTS) $(ECO_KEYS)/$(1).key $(KEY_DIR)/tools.key,)
+
+$(HANDOFF_DIR)/$(1).pass: $(RELEASE_KEYS)/handoff-$(1).key | $(ECO_RESULTS)/$(1)/6_final.odb
+	rm -rf $$@ $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)
+	$$(MAKE) --no-print-directory -j1 -k handoff-stepping HANDOFF_STEPPING=$(1)
+	touch $$@
+endef
+$(foreach stepping,$(RELEASE_STEPPINGS),$(eval $(call release_stepping,$(stepping))))
