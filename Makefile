@@ -32,6 +32,7 @@ include scripts/handoff.mk
 include eco/eco.mk
 include eco/rev11.mk
 include tests/regs_model.mk
+include scripts/power_analysis.mk
 
 # Constraints and taps on the placed database
 early: place
