@@ -11,7 +11,7 @@
      logic signed [15:0] x;
 --- a/tb/tgm_tb.sv
 +++ b/tb/tgm_tb.sv
-@@ -1217,6 +1217,449 @@
+@@ -1502,6 +1502,517 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -41,6 +41,17 @@
 +  int taken_sets = 0;
 +  int taken_sets_at_clear = 0;
 +  longint irq_samples = 0;
++
++  // The last modelled edge, so that a read can narrow the states before it
++  logic [1:0] edge_cleared = 2'b00;
++  bit edge_config_write = 0;
++  bit edge_done_may = 0;
++  bit edge_taken_may = 0;
++  bit edge_rearm = 0;
++  bit edge_modelled = 0;
++  bit setup_edge_seen = 0;
++  int taken_reads_set_at_setup = 0;
++  int taken_reads_set_before_setup = 0;
 +
 +  function automatic int irq_state(bit done, bit taken, bit owed);
 +    return int'(done) | (int'(taken) << 1) | (int'(owed) << 2);
@@ -119,6 +130,8 @@
 +    bit taken_may;
 +    bit rearm;
 +    logic [7:0] matching;
++    logic [7:0] earlier;
++    logic [7:0] following;
 +    this_edge = apb_cycle;
 +
 +    // Core reset as the register side may see it
@@ -151,7 +164,9 @@
 +    end
 +    clear_meets_set = 0;
 +
-+    // Reads. Read data shows the registers after the edge before or the one before that.
++    // Reads. A read without a wait state shows the registers as they stood before the edge that ended its
++    // setup phase, so it narrows the states after the edge before that one, and through the last modelled
++    // edge the present ones. A read that waited out an APB reset may show either of those two edges.
 +    completed = rst_apb_n && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
 +    word = {apb_paddr[11:2], 2'b00};
 +    if (judging && completed && !apb_pwrite) begin
@@ -161,7 +176,25 @@
 +        end
 +        REG_IRQ_STATUS: begin
 +          if (apb_prdata[31:2] !== 30'd0) fail($sformatf("IRQ_STATUS read %h, with bits set outside [1:0]", apb_prdata));
-+          for (int b = 0; b < 2; b++) begin
++          if (setup_edge_seen && edge_modelled) begin
++            if (irq_enable == 2'b10 && irq_at_setup === 1'b0 && apb_irq === 1'b1) taken_reads_set_at_setup++;
++            if (irq_enable == 2'b10 && irq_before_setup === 1'b0 && irq_at_setup === 1'b1) taken_reads_set_before_setup++;
++            earlier = irq_states_before;
++            for (int b = 0; b < 2; b++) begin
++              bit value;
++              value = apb_prdata[b] === 1'b1;
++              if (states_where(earlier, b, value) == '0) begin
++                fail($sformatf("IRQ_STATUS read %h, but bit %0d was %0d before the edge that ended the setup phase (IRQ_STATUS[1:0] %s)",
++                               apb_prdata, b, !value, states_text(earlier)));
++                earlier = states_forced(earlier, b, value);
++              end else begin
++                earlier = states_where(earlier, b, value);
++              end
++            end
++            following = irq_edge(earlier, edge_cleared, edge_config_write, edge_done_may, edge_taken_may, edge_rearm) & irq_states;
++            if (following == '0) fail($sformatf("IRQ_STATUS read %h, which apb_irq since the edge that ended the setup phase rules out", apb_prdata));
++            else irq_states = following;
++          end else for (int b = 0; b < 2; b++) begin
 +            if (apb_prdata[b] === 1'b1) begin
 +              if (states_where(irq_states, b, 1) == '0) begin
 +                fail($sformatf("IRQ_STATUS read %h, but bit %0d cannot be set (IRQ_STATUS[1:0] %s)", apb_prdata, b, states_text(irq_states)));
@@ -209,6 +242,8 @@
 +    // States after this edge. A set is free in the three edges after rst_core_n falls, and none can come
 +    // from then until the edge after the release; the image is then owed again.
 +    irq_states_before = irq_states;
++    setup_edge_seen = apb_psel === 1'b1 && apb_penable === 1'b0;
++    edge_modelled = rst_apb_n;
 +    if (!rst_apb_n) begin
 +      irq_states = 8'h01 << irq_state(0, 0, 1);
 +      irq_enable = 2'b00;
@@ -220,6 +255,11 @@
 +      clear_meets_set = cleared[1] && taken_may && !config_write && states_where(irq_states, OWED_BIT, 1) != '0;
 +      irq_states = irq_edge(irq_states, cleared, config_write, done_may, taken_may, rearm);
 +      irq_enable = enable_next;
++      edge_cleared = cleared;
++      edge_config_write = config_write;
++      edge_done_may = done_may;
++      edge_taken_may = taken_may;
++      edge_rearm = rearm;
 +    end
 +  end
 +
@@ -335,6 +375,34 @@
 +                   outcome[0], outcome[1], outcome[2]));
 +    if (outcome[0] == 0 || outcome[1] == 0 || outcome[2] == 0) fail("the clears did not reach every side of the set edge, so the test is blind");
 +    if (taken_sets_at_clear == 0) fail("no configuration-taken set met a clear of bit 1");
++    apb_write(REG_IRQ_STATUS, 32'h2);
++    apb_write(REG_IRQ_ENABLE, 32'h0);
++  endtask
++
++  // IRQ_STATUS read back to back while transfers complete, until a configuration-taken set has fallen both
++  // on the edge that ends a setup phase and on the edge before it. Odd rounds leave one idle cycle after the
++  // write, so the reads sample the other edges.
++  task automatic taken_read_race();
++    apb_write(REG_IRQ_ENABLE, 32'h2);
++    for (int round = 0; round < 16 && (taken_reads_set_at_setup == 0 || taken_reads_set_before_setup == 0); round++) begin
++      int tag;
++      wait_config_taken();
++      apb_write(REG_IRQ_STATUS, 32'h2);
++      tag = post_rewrite(round);
++      if (round % 2) begin
++        wait_access(tag);
++        @(negedge clk_apb);
++      end
++      while (apb_irq !== 1'b1) begin
++        if (apb_op_write.size() < 2) void'(apb_post(0, REG_IRQ_STATUS));
++        @(negedge clk_apb);
++      end
++      while (apb_op_write.size() > 0) @(negedge clk_apb);
++    end
++    note($sformatf("configuration-taken sets under IRQ_STATUS reads: %0d at the setup edge, %0d one edge before it",
++                   taken_reads_set_at_setup, taken_reads_set_before_setup));
++    if (taken_reads_set_at_setup == 0 || taken_reads_set_before_setup == 0)
++      fail("no configuration-taken set met both edges around a read, so the read check is blind for bit 1");
 +    apb_write(REG_IRQ_STATUS, 32'h2);
 +    apb_write(REG_IRQ_ENABLE, 32'h0);
 +  endtask
@@ -461,7 +529,7 @@
    // Runs
  
    task automatic test_workload();
-@@ -1711,6 +2154,8 @@
+@@ -1982,6 +2493,8 @@
        apb_write(REG_IRQ_STATUS, 32'h1);
        play_points(ground, take_settings(), $sformatf("first map after a core reset %0.1f ns into a transfer", step * ALONE_STEP_NS));
      end
@@ -470,16 +538,16 @@
    endtask
  
    // Rewrites the present thresholds, which sends two transfers, and gives the reset steps that cover them
-@@ -1899,6 +2344,8 @@
-       if (step < steps && !epoch_main_live[maps_seen]) taken_count++;
+@@ -2171,6 +2684,8 @@
      end
      note($sformatf("motion taken before the APB reset in %0d of %0d steps", taken_count, steps));
+     apb_reset_after_take(points);
 +
 +    taken_reset(0, ALONE_STEP_NS);
    endtask
  
    // Both resets together from a random point of the random scenario, twice, then the whole scenario again
-@@ -1994,6 +2441,8 @@
+@@ -2266,6 +2781,8 @@
        enable_irq();
        play_points(points, take_settings(), $sformatf("both resets %0.1f ns into a transfer", step * BOTH_STEP_NS));
      end
@@ -488,7 +556,7 @@
    endtask
  
    task automatic test_registers();
-@@ -2009,7 +2458,7 @@
+@@ -2281,7 +2798,7 @@
      expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
      expect_register(12'h003, ID_VALUE, 32'hFFFF_FFFF, "ID with address bits 1:0 set");
      expect_register(REG_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
@@ -497,7 +565,7 @@
      expect_register(REG_TILT_LIMIT, 32'h800, 32'hFFFF_FFFF, "TILT_LIMIT reset value");
      expect_register(REG_ROUGH_LIMIT, 32'h400, 32'hFFFF_FFFF, "ROUGH_LIMIT reset value");
      expect_register(REG_STEP_LIMIT, 32'h5, 32'hFFFF_FFFF, "STEP_LIMIT reset value");
-@@ -2033,7 +2482,7 @@
+@@ -2305,7 +2822,7 @@
      expect_register(REG_STEP_LIMIT, 32'hFF, 32'hFFFF_FFFF, "STEP_LIMIT width");
      expect_register(REG_MIN_POINTS, 32'hFF, 32'hFFFF_FFFF, "MIN_POINTS width");
      expect_register(REG_DECAY, 32'hF, 32'hFFFF_FFFF, "DECAY width");
@@ -506,7 +574,7 @@
  
      // Read-only registers ignore writes
      apb_write(REG_ID, 32'h0);
-@@ -2100,10 +2549,10 @@
+@@ -2372,10 +2889,10 @@
          end
        end while (value[0] !== 1'b1);
      end
@@ -519,7 +587,7 @@
      apb_write(REG_IRQ_ENABLE, 32'h1);
      wait_apb(3);
      if (apb_irq !== 1'b1) fail("apb_irq low with IRQ_STATUS and IRQ_ENABLE set");
-@@ -2131,7 +2580,7 @@
+@@ -2403,7 +2920,7 @@
      apb_write(REG_IRQ_ENABLE, 32'h0);
      wait_apb(3);
      if (apb_irq !== 1'b0) fail("apb_irq still high after IRQ_ENABLE was cleared");
@@ -528,13 +596,14 @@
      apb_write(REG_IRQ_ENABLE, 32'h1);
      begin
        int seq;
-@@ -2141,6 +2590,9 @@
-     // Both counts saturate
-     check_frame_points(32'hFFFF, 32'hFFFF, "frame of 65,602 points");
-     read_map();
+@@ -2436,6 +2953,10 @@
+     note($sformatf("%0d IRQ_STATUS reads judged against apb_irq, a set at the setup edge in %0d and one edge before it in %0d",
+                    irq_reads_judged, irq_reads_set_at_setup, irq_reads_set_before_setup));
+     if (irq_reads_set_at_setup == 0 || irq_reads_set_before_setup == 0) fail("no map-done set met both edges around a read, so the read check is blind");
 +
 +    taken_old_driver();
 +    taken_clear_and_write();
++    taken_read_race();
    endtask
  
    task automatic test_random();

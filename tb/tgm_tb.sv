@@ -384,6 +384,7 @@ module tgm_tb;
     if (epoch_main[shown] == null) wanted = 32'd0;
     else wanted = {epoch_parity[shown] >= 0 ? epoch_parity[shown][0] : data[31], epoch_main[shown].cells[addr][30:0]};
     if (epoch_other[shown] != null) alternative = " or its alternative";
+    if (epoch_main[shown] != null && epoch_main[shown].name != "") alternative = {alternative, ", ", epoch_main[shown].name};
     fail($sformatf("%s read %h, expected %h (map %0d since the core reset%s)", cell_name(addr), data, wanted, shown, alternative));
   endfunction
 
@@ -634,6 +635,32 @@ module tgm_tb;
   bit apb_result_lost [$];
   bit apb_drop_queue = 0;
 
+  // A read returns the register as it stood before the edge that ends its setup phase. apb_result_edge
+  // holds that edge less one for an access without a wait state, else -1. Edges count from the first
+  // clk_apb edge, as apb_cycle does.
+  longint apb_result_edge [$];
+  longint apb_setup_edge = -1;
+
+  // IRQ_STATUS reads against apb_irq, which shows bit 0 after every edge while IRQ_ENABLE is 1
+  logic [31:0] irq_enable_written = '0;
+  logic [31:0] irq_enable_at_setup = '0;
+  logic irq_sampled = 1'b0;
+  logic irq_at_setup = 1'b0;
+  logic irq_before_setup = 1'b0;
+  int irq_reads_judged = 0;
+  int irq_reads_set_at_setup = 0;
+  int irq_reads_set_before_setup = 0;
+
+  function automatic void drop_access();
+    apb_result_data.push_back('0);
+    apb_result_lost.push_back(1);
+    apb_result_edge.push_back(-1);
+    void'(apb_op_write.pop_front());
+    void'(apb_op_addr.pop_front());
+    void'(apb_op_data.pop_front());
+    apb_completed++;
+  endfunction
+
   function automatic bit register_mapped(logic [11:0] addr);
     logic [11:0] word = {addr[11:2], 2'b00};
     return word <= REG_MOTION || word == REG_STATUS || word == REG_FRAME_POINTS;
@@ -669,24 +696,12 @@ module tgm_tb;
     end
 
     if (!rst_apb_n) begin
-      if (apb_state != APB_IDLE) begin
-        apb_result_data.push_back('0);
-        apb_result_lost.push_back(1);
-        void'(apb_op_write.pop_front());
-        void'(apb_op_addr.pop_front());
-        void'(apb_op_data.pop_front());
-        apb_completed++;
-      end
+      if (apb_state != APB_IDLE) drop_access();
       // The bus master is reset with the registers, so queued accesses go too
-      while (apb_drop_queue && apb_op_write.size() > 0) begin
-        apb_result_data.push_back('0);
-        apb_result_lost.push_back(1);
-        void'(apb_op_write.pop_front());
-        void'(apb_op_addr.pop_front());
-        void'(apb_op_data.pop_front());
-        apb_completed++;
-      end
+      while (apb_drop_queue && apb_op_write.size() > 0) drop_access();
       apb_drop_queue = 0;
+      apb_setup_edge = -1;
+      irq_enable_written = '0;
       apb_state = APB_IDLE;
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
@@ -694,6 +709,10 @@ module tgm_tb;
     end else begin
       case (apb_state)
         APB_SETUP: begin
+          apb_setup_edge = apb_cycle;
+          irq_at_setup = apb_irq;
+          irq_before_setup = irq_sampled;
+          irq_enable_at_setup = irq_enable_written;
           apb_penable <= 1'b1;
           apb_state = APB_ACCESS;
         end
@@ -711,6 +730,19 @@ module tgm_tb;
               fail($sformatf("read of unmapped address %h gave %h", apb_op_addr[0], apb_prdata));
             apb_result_data.push_back(apb_prdata);
             apb_result_lost.push_back(0);
+            apb_result_edge.push_back(apb_cycle == apb_setup_edge + 1 ? apb_setup_edge - 1 : -1);
+            if (apb_op_write[0] && {apb_op_addr[0][11:2], 2'b00} == REG_IRQ_ENABLE) irq_enable_written = apb_op_data[0];
+
+            // The read must show bit 0 as apb_irq showed it at the edge that ended the setup phase
+            if (!apb_op_write[0] && apb_result_edge[$] >= 0 && {apb_op_addr[0][11:2], 2'b00} == REG_IRQ_STATUS &&
+                irq_enable_at_setup == 32'h1) begin
+              irq_reads_judged++;
+              if (irq_at_setup === 1'b0 && apb_irq === 1'b1) irq_reads_set_at_setup++;
+              if (irq_before_setup === 1'b0 && irq_at_setup === 1'b1) irq_reads_set_before_setup++;
+              if (judging && apb_prdata[0] !== irq_at_setup)
+                fail($sformatf("IRQ_STATUS read %h, but apb_irq was %b at the edge that ended the setup phase and %b one edge later",
+                               apb_prdata, irq_at_setup, apb_irq));
+            end
             void'(apb_op_write.pop_front());
             void'(apb_op_addr.pop_front());
             void'(apb_op_data.pop_front());
@@ -735,6 +767,7 @@ module tgm_tb;
         end
       end
     end
+    irq_sampled = apb_irq;
   end
 
   function automatic int apb_post(bit write, logic [11:0] addr, logic [31:0] data = '0);
@@ -1217,6 +1250,258 @@ module tgm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Register side across a reset
+
+  // Clock-to-output and synchronizer aperture are each under 1 ns, so a core reset that falls earlier than
+  // this before a clk_apb edge is seen through the two synchronizer stages at the next edge but one
+  localparam real SEEN_MARGIN_NS = 2.0;
+  localparam logic [31:0] MOTION_PROBE = 32'h0000_0203;
+
+  longint fall_edge = 0;
+  realtime fall_time = 0.0;
+
+  function automatic realtime apb_edge_time(longint index);
+    return apb_start + index * apb_period;
+  endfunction
+
+  function automatic bit fall_clear_of_edge();
+    return apb_edge_time(fall_edge) - fall_time >= SEEN_MARGIN_NS;
+  endfunction
+
+  // fall_edge becomes the first clk_apb edge after the fall
+  task automatic core_reset_at(realtime when, real length);
+    if (when > $realtime) #(when - $realtime);
+    move_off_edges();
+    rst_core_n = 1'b0;
+    fall_time = $realtime;
+    fall_edge = apb_cycle;
+    on_core_reset();
+    #(length);
+    move_off_edges();
+    rst_core_n = 1'b1;
+  endtask
+
+  // STATUS read back to back across a core reset that falls at steps across one clk_apb period, on both
+  // parities of the sampled edge. A threshold write in the edge before the fall leaves a transfer
+  // outstanding, so every field of STATUS changes when the register side sees the reset.
+  task automatic status_across_core_reset();
+    real lead [9] = '{19.4, 17.1, 14.8, 12.5, 10.2, 7.9, 5.6, 3.3, 1.0};
+    int judged [7] = '{default: 0};
+    for (int step = 0; step < 9; step++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        logic [31:0] quiet;
+        logic [31:0] previous;
+        logic [31:0] value;
+        longint write_edge;
+        int write_tag;
+        int tags [8];
+        bit lost;
+        wait_config_taken();
+        apb_read(REG_STATUS, quiet);
+        previous = quiet | 32'h2;
+        @(negedge clk_apb);
+        write_edge = apb_cycle + 2;
+        write_tag = apb_post(1, REG_TILT_LIMIT, registers.tilt_limit);
+        if (parity == 0) foreach (tags[i]) tags[i] = apb_post(0, REG_STATUS);
+        fork
+          core_reset_at(apb_edge_time(write_edge + 1) - lead[step], 400.0);
+          begin
+            if (parity == 1) begin
+              while (apb_cycle <= write_edge) @(negedge clk_apb);
+              foreach (tags[i]) tags[i] = apb_post(0, REG_STATUS);
+            end
+          end
+        join
+        apb_wait(tags[7], value, lost);
+        if (apb_result_edge[write_tag] + 2 != write_edge) fail("the threshold write before the core reset did not complete at its planned edge");
+
+        // Edge k after the fall: the old value up to k = 2, 0x0000_0001 from k = 4, either at k = 3 only
+        // when the fall is close to the first edge
+        foreach (tags[i]) begin
+          int k = int'(apb_result_edge[tags[i]] - fall_edge) + 1;
+          bit old_allowed = k <= 2 || (k == 3 && !fall_clear_of_edge());
+          bit reset_allowed = k >= 3;
+          value = apb_result_data[tags[i]];
+          if (apb_result_edge[tags[i]] < 0) fail("a STATUS read during the core reset waited");
+          else if (!(old_allowed && value === previous) && !(reset_allowed && value === 32'h1))
+            fail($sformatf("STATUS read %h as it stood after edge %0d from a core reset %0.1f ns before edge 1, expected %s", value, k,
+                           apb_edge_time(fall_edge) - fall_time,
+                           !reset_allowed ? $sformatf("%h", previous) : old_allowed ? $sformatf("%h or 00000001", previous) : "00000001"));
+          if (k >= 0 && k < 7) judged[k]++;
+        end
+        wait_core_ready();
+      end
+    end
+    note($sformatf("STATUS judged at edges 0 to 6 after a core reset fell: %0d %0d %0d %0d %0d %0d %0d reads",
+                   judged[0], judged[1], judged[2], judged[3], judged[4], judged[5], judged[6]));
+  endtask
+
+  // Unsent motion across a core reset. The register side loads a transfer at a fixed edge after a lone
+  // MOTION write. A load at the edge after it sees the reset, the third after the fall, still goes out and
+  // is lost. A load that would come later is held back, and MOTION shows the motion unsent until the image
+  // is sent again after the reset.
+  task automatic motion_across_core_reset();
+    int lag = -1;
+    int kept_count = 0;
+    int lost_count = 0;
+    logic [31:0] value;
+    bit lost;
+
+    // Load edge, found from reads of the unsent motion on both parities of the sampled edge
+    for (int parity = 0; parity < 2; parity++) begin
+      longint write_edge;
+      int tags [4];
+      wait_config_taken();
+      @(negedge clk_apb);
+      write_edge = apb_cycle + 2;
+      void'(apb_post(1, REG_MOTION, MOTION_PROBE));
+      if (parity == 1) while (apb_cycle <= write_edge) @(negedge clk_apb);
+      foreach (tags[i]) tags[i] = apb_post(0, REG_MOTION);
+      apb_wait(tags[3], value, lost);
+      foreach (tags[i]) begin
+        int offset = int'(apb_result_edge[tags[i]] - write_edge);
+        if (apb_result_edge[tags[i]] >= 0 && apb_result_data[tags[i]] === 32'h0 && (lag < 0 || offset < lag)) lag = offset;
+      end
+    end
+    if (lag < 1) begin
+      fail($sformatf("MOTION never showed the unsent motion leave for a transfer (%0d)", lag));
+      return;
+    end
+    note($sformatf("a lone MOTION write is loaded into a transfer %0d clk_apb edges after it", lag));
+
+    for (int load = 2; load <= 5; load++) begin
+      for (int step = 0; step < 3; step++) begin
+        real lead = step == 0 ? 1.0 : step == 1 ? 6.0 : 13.0;
+        longint post_edge;
+        longint write_edge;
+        longint first_edge;
+        int write_tag = -1;
+        int read_tag = -1;
+        bit must_keep;
+        wait_config_taken();
+        @(negedge clk_apb);
+        post_edge = apb_cycle + (lag < 6 ? 6 - lag : 0);
+        write_edge = post_edge + 3;
+        first_edge = write_edge + lag - load + 1;
+        fork
+          begin
+            while (apb_cycle <= post_edge) @(negedge clk_apb);
+            write_tag = apb_post(1, REG_MOTION, MOTION_PROBE);
+          end
+          core_reset_at(apb_edge_time(first_edge) - lead, 300.0);
+          begin
+            while (apb_cycle < first_edge + 5) @(negedge clk_apb);
+            read_tag = apb_post(0, REG_MOTION);
+          end
+        join
+        apb_wait(read_tag, value, lost);
+        if (fall_edge != first_edge || apb_result_edge[write_tag] + 2 != write_edge)
+          fail("the MOTION write or the core reset did not come at its planned edge");
+        must_keep = load >= 5 || (load == 4 && fall_clear_of_edge());
+        if (value === MOTION_PROBE) kept_count++;
+        else if (value === 32'h0) lost_count++;
+        if (value !== MOTION_PROBE && value !== 32'h0)
+          fail($sformatf("MOTION read %h during a core reset, expected %h unsent or 0", value, MOTION_PROBE));
+        else if (must_keep && value !== MOTION_PROBE)
+          fail($sformatf("motion due to load at edge %0d after a core reset %0.1f ns before edge 1 left MOTION, so it was sent and lost",
+                         load, apb_edge_time(fall_edge) - fall_time));
+        else if (load <= 3 && value !== 32'h0)
+          fail($sformatf("motion due to load at edge %0d after a core reset still reads unsent", load));
+        wait_core_ready();
+        expect_register(REG_MOTION, 32'h0, 32'hFFFF_FFFF, "MOTION once the image was sent again after a core reset");
+      end
+    end
+    note($sformatf("motion across a core reset: %0d loads lost, %0d kept unsent", lost_count, kept_count));
+  endtask
+
+  // Waits for a falling clk_apb edge from which a posted write completes with clk_core at a fixed phase,
+  // so the transfer that follows takes the same edges every time
+  task automatic wait_write_phase(output longint write_edge);
+    real phase;
+    do begin
+      @(negedge clk_apb);
+      write_edge = apb_cycle + 2;
+      phase = apb_edge_time(write_edge) - core_start;
+      phase = phase - core_period * $floor(phase / core_period);
+    end while (phase < 0.85 || phase > 1.15);
+  endtask
+
+  // Edges from a threshold write at the fixed phase to the one after which STATUS[1] reads 0
+  task automatic transfer_edges(output int edges);
+    int found [2] = '{-1, -1};
+    for (int parity = 0; parity < 2; parity++) begin
+      longint write_edge;
+      int tags [8];
+      logic [31:0] value;
+      bit lost;
+      wait_config_taken();
+      wait_write_phase(write_edge);
+      void'(apb_post(1, REG_TILT_LIMIT, registers.tilt_limit));
+      if (parity == 1) while (apb_cycle <= write_edge) @(negedge clk_apb);
+      foreach (tags[i]) tags[i] = apb_post(0, REG_STATUS);
+      apb_wait(tags[7], value, lost);
+      foreach (tags[i]) begin
+        if (found[parity] < 0 && apb_result_edge[tags[i]] >= 0 && apb_result_data[tags[i]][1] === 1'b0)
+          found[parity] = int'(apb_result_edge[tags[i]] - write_edge);
+      end
+    end
+    edges = found[0] < found[1] ? found[0] : found[1];
+    if (found[0] < 0 || found[1] < 0 || found[0] - found[1] > 1 || found[1] - found[0] > 1) edges = -1;
+  endtask
+
+  // APB reset after the core has taken a MOTION transfer that the register side still shows outstanding.
+  // The acknowledge passes two synchronizer stages and the request drops one edge after it is seen, so a
+  // reset after edge C - 2, where STATUS[1] falls at edge C, comes after the core took the motion.
+  task automatic apb_reset_after_take(point_t points [$]);
+    int edges [2];
+    int steps = 0;
+    settings plain = registers.copy();
+    settings once;
+    settings twice;
+    plain.dx = 0;
+    plain.dy = 0;
+    once = plain.copy();
+    once.write(REG_MOTION, MOTION_PROBE);
+    twice = once.copy();
+    twice.write(REG_MOTION, MOTION_PROBE);
+    reference.clear();
+    foreach (points[i]) reference.add(points[i]);
+    if (compare_maps(reference.build(finished_map, once, 1'b0), reference.build(finished_map, plain, 1'b0), "", 0) < 20 ||
+        compare_maps(reference.build(finished_map, once, 1'b0), reference.build(finished_map, twice, 1'b0), "", 0) < 20)
+      fail("motion applied once, never or twice gives nearly the same map, so the test is blind");
+
+    transfer_edges(edges[0]);
+    transfer_edges(edges[1]);
+    note($sformatf("a threshold write at a fixed clk_core phase is taken %0d and %0d clk_apb edges after it", edges[0], edges[1]));
+    if (edges[0] < 3 || edges[0] != edges[1]) begin
+      fail("the transfer time at a fixed clk_core phase cannot be found from STATUS reads");
+      return;
+    end
+
+    for (real delay = (edges[0] - 2) * apb_period + 1.0; delay < edges[0] * apb_period - 1.0; delay += 4.6) begin
+      longint write_edge;
+      int tag;
+      wait_config_taken();
+      wait_write_phase(write_edge);
+      tag = apb_post(1, REG_MOTION, MOTION_PROBE);
+      #(apb_edge_time(write_edge) + delay - $realtime);
+      pulse_resets(0, 1);
+      if (apb_result_lost[tag] || apb_result_edge[tag] + 2 != write_edge) fail("the MOTION write before the APB reset did not complete at its planned edge");
+      while (apb_op_write.size() > 0) @(posedge clk_apb);
+      wait_config_taken();
+      enable_irq();
+      once = registers.copy();
+      once.dx = 0;
+      once.dy = 0;
+      once.write(REG_MOTION, MOTION_PROBE);
+      play_points(points, once, $sformatf("APB reset %0.1f ns after a MOTION write, %0.1f ns before its transfer completes",
+                                          delay, edges[0] * apb_period - delay));
+      steps++;
+    end
+    note($sformatf("motion applied once after %0d APB resets late in its transfer", steps));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
 
   task automatic test_workload();
@@ -1542,36 +1827,20 @@ module tgm_tb;
 
     // Ragged reads early in a merge, so that requests queue behind one that waits for a merge access. Reads at
     // full rate keep a five-cycle pattern, which the merge's 25-cycle interval with one solver unit holds in step,
-    // so they seldom meet a merge access.
-    begin
+    // so they seldom meet a merge access. The same reads follow through a merge moved by 32 columns, which reads
+    // no prior, so no request may wait.
+    for (int far = 0; far < 2; far++) begin
       int index = frames_ended;
       map_image made;
+      if (far) begin
+        write_register(REG_MOTION, 32'h0000_0020);
+        wait_config_taken();
+      end
       reference.clear();
       frame_of(s, 0, points);
       foreach (points[i]) reference.add(points[i]);
       made = reference.build(finished_map, take_settings(), 1'b0);
-      expect_map(made);
-      queue_points(points, 0);
-      wait_frames(index + 1);
-      wait_core(200);
-      read_map(0, 1);
-      wait_map(-1, seq);
-      read_map();
-      maps_checked = frames_ended;
-      finished_map = made;
-    end
-
-    // The same reads through a merge moved by 32 columns, which reads no prior, so no request may wait
-    begin
-      int index = frames_ended;
-      map_image made;
-      write_register(REG_MOTION, 32'h0000_0020);
-      wait_config_taken();
-      reference.clear();
-      frame_of(s, 0, points);
-      foreach (points[i]) reference.add(points[i]);
-      made = reference.build(finished_map, take_settings(), 1'b0);
-      if (made.reads_prior) fail("a merge moved by 32 columns should read no prior");
+      if (far && made.reads_prior) fail("a merge moved by 32 columns should read no prior");
       expect_map(made);
       queue_points(points, 0);
       wait_frames(index + 1);
@@ -1600,6 +1869,8 @@ module tgm_tb;
     terrain = load_scenario("tests/cases/motion.vec");
     if (s == null || terrain == null) return;
     play(s, 0, 1);
+    motion_across_core_reset();
+    status_across_core_reset();
 
     for (int round = 0; round < 3; round++) begin
       int index = frames_ended;
@@ -1899,6 +2170,7 @@ module tgm_tb;
       if (step < steps && !epoch_main_live[maps_seen]) taken_count++;
     end
     note($sformatf("motion taken before the APB reset in %0d of %0d steps", taken_count, steps));
+    apb_reset_after_take(points);
   endtask
 
   // Both resets together from a random point of the random scenario, twice, then the whole scenario again
@@ -2141,6 +2413,29 @@ module tgm_tb;
     // Both counts saturate
     check_frame_points(32'hFFFF, 32'hFFFF, "frame of 65,602 points");
     read_map();
+
+    // IRQ_STATUS read back to back while maps complete, until a set has fallen both on the edge that ends
+    // a setup phase and on the edge before it
+    apb_write(REG_IRQ_ENABLE, 32'h1);
+    for (int round = 0; round < 8 && (irq_reads_set_at_setup == 0 || irq_reads_set_before_setup == 0); round++) begin
+      int index = frames_ended;
+      points.delete();
+      for (int i = 0; i < 200; i++) points.push_back(point_in_cell(4 + random_below(6), 20 + random_below(6), random_range(300, 320)));
+      points[$].last = 1;
+      fork
+        play_points(points, take_settings(), $sformatf("map %0d under IRQ_STATUS reads", round));
+        begin
+          wait_frames(index + 1);
+          while (apb_irq !== 1'b1) begin
+            if (apb_op_write.size() < 2) void'(apb_post(0, REG_IRQ_STATUS));
+            @(negedge clk_apb);
+          end
+        end
+      join
+    end
+    note($sformatf("%0d IRQ_STATUS reads judged against apb_irq, a set at the setup edge in %0d and one edge before it in %0d",
+                   irq_reads_judged, irq_reads_set_at_setup, irq_reads_set_before_setup));
+    if (irq_reads_set_at_setup == 0 || irq_reads_set_before_setup == 0) fail("no map-done set met both edges around a read, so the read check is blind");
   endtask
 
   task automatic test_random();
