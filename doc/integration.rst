@@ -138,6 +138,15 @@ read-back checks.
    * - ``README.txt``
      - file list, origin and read-back results
 
+The views are read back before the folder is written. The abstract is
+compared with the routed database and the GDS by outline and pins. The
+netlist with supplies is compared with the routed database instance by
+instance: every instance of the layout must be in it under the same master,
+with each supply pin on ``VDD`` or ``VSS`` as in the layout (``VDD!`` and
+``VDDARRAY!`` of the SRAMs on ``VDD``, ``VSS!`` on ``VSS``), and ``VDD`` and
+``VSS`` must be ports of the module. Each timing model and each SDC is timed
+against the block's own constraints, as described below.
+
 The sign-off extraction is a single nominal one, because the kit's
 extraction rules are nominal only. The slow SPEF has its capacitance scaled
 by 1.12 and the fast SPEF by 0.88.
@@ -555,6 +564,4 @@ Open items
   macro paths and the power are estimates.
 * The IR-drop figure assumes the chip's TopMetal2 straps given above. The
   chip must recheck its own share with its real straps.
-* The hand-off checks compare the abstract with the layout by pins and
-  outline only and do not read ``tgm_pwr.v`` back. No timing model is
-  written for the shift mode.
+* No timing model is written for the shift mode.

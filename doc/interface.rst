@@ -527,10 +527,11 @@ with the other. While a domain is in reset its ports take no transfer:
        and drops any points, requests and responses in flight. The finished
        map is lost, and responses read zero until the next map completes.
        The registers keep their values and are sent to the core again after
-       the reset ends. From one ``clk_apb`` edge after the register side
-       sees the core in reset, which is the third or fourth edge after
-       ``rst_core_n`` falls, ``STATUS`` reads 0x0000_0001 and
-       ``FRAME_POINTS`` reads zero.
+       the reset ends. The register side sees the core in reset at the
+       second ``clk_apb`` edge after ``rst_core_n`` falls, or at the third
+       when the fall comes less than 2 ns before the first edge. From one
+       edge later ``STATUS`` reads 0x0000_0001 and ``FRAME_POINTS`` reads
+       zero.
        ``IRQ_STATUS`` and ``IRQ_ENABLE`` are kept.
    * - ``rst_apb_n``
      - Returns the registers, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the unsent
@@ -544,10 +545,10 @@ with the other. While a domain is in reset its ports take no transfer:
      - The block starts as after power-up.
 
 Motion across a core reset behaves as follows. The core's pending motion is
-lost, and so is any motion already loaded into a transfer when the register
-side sees the core reset, up to four ``clk_apb`` cycles after
-``rst_core_n`` falls. Motion still unsent, and motion written during the
-reset, is sent after it. Because the first map after a core reset has no
+lost, and so is any motion loaded into a transfer up to the third
+``clk_apb`` edge after ``rst_core_n`` falls (the fourth when the fall comes
+less than 2 ns before the first edge). Motion not loaded by then, and motion
+written during the reset, is sent after it. Because the first map after a core reset has no
 prior, motion that reaches the core before that map's sweep changes no map.
 
 The first transfer after each reset:
