@@ -28,3 +28,41 @@ power-analysis:
 	grep -q '^POWER_ANALYSIS power done' $(POWER_ANALYSIS_DIR)/power.log
 	$(PYTHON) scripts/power_analysis/tables.py --out $(POWER_ANALYSIS_DIR) --signoff $(POWER_ANALYSIS_SIGNOFF) \
 	  --results $(POWER_ANALYSIS_RESULTS) --root $(CURDIR)
+
+# Power by phase of the frame on the workload simulated again on the final netlist
+POWER_PHASES_DIR ?= $(CURDIR)/build/power-phases
+POWER_PHASES_BENCH ?= $(CURDIR)/build/rev11/src
+POWER_PHASES_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+POWER_PHASES_SOURCES = $(POWER_PHASES_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(POWER_PHASES_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(POWER_PHASES_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(POWER_PHASES_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(POWER_PHASES_DIR)/cells.sv $(POWER_PHASES_DIR)/netlist.v \
+  $(POWER_PHASES_BENCH)/tb/tgm_tb_pkg.sv $(POWER_PHASES_BENCH)/tb/tgm_tb.sv $(CURDIR)/scripts/power_analysis/phases.sv
+
+.PHONY: power-phases
+
+# The bench opens its scenario by a relative path, so it runs in the build
+# folder with a link to tests/.
+power-phases: rev11-src
+	rm -rf $(POWER_PHASES_DIR)
+	mkdir -p $(POWER_PHASES_DIR)/activity
+	$(PYTHON) scripts/power_analysis/phases.py --netlist $(POWER_ANALYSIS_RESULTS)/6_final.v \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --models $(POWER_PHASES_DIR)/cells.sv --probed $(POWER_PHASES_DIR)/netlist.v --pins $(POWER_PHASES_DIR)/pins.tsv
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique --cc --main --exe --build -j $(POWER_ANALYSIS_THREADS) \
+	  --Mdir $(POWER_PHASES_DIR)/obj --prefix Vphases --top-module phases_top -o phases -CFLAGS -O1 \
+	  --output-split-cfuncs 1000 $(CURDIR)/scripts/power_analysis/phases.cpp $(POWER_PHASES_SOURCES) \
+	  > $(POWER_PHASES_DIR)/build.log 2>&1 || { tail -5 $(POWER_PHASES_DIR)/build.log; false; }
+	ln -s $(CURDIR)/tests $(POWER_PHASES_DIR)/tests
+	cd $(POWER_PHASES_DIR) && ./obj/phases +verilator+seed+1 +test=workload +period_ns=8.62 \
+	  +phases_out=$(POWER_PHASES_DIR)/activity > simulation.log 2>&1 || { tail -5 simulation.log; false; }
+	grep -q '^BENCH PASS' $(POWER_PHASES_DIR)/simulation.log
+	! grep -q '^POWER_PHASES FAIL' $(POWER_PHASES_DIR)/simulation.log
+	$(POWER_ANALYSIS_ENV) ANALYSIS_SPEF=$(POWER_ANALYSIS_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  ANALYSIS_OUT=$(POWER_PHASES_DIR) ANALYSIS_PINS=$(POWER_PHASES_DIR)/pins.tsv \
+	  ANALYSIS_ACTIVITY_DIR=$(POWER_PHASES_DIR)/activity \
+	  $(POWER_ANALYSIS_OPENROAD) scripts/power_analysis/phases.tcl > $(POWER_PHASES_DIR)/power.log 2>&1 \
+	  || { tail -5 $(POWER_PHASES_DIR)/power.log; false; }
+	grep -q '^POWER_PHASES power done' $(POWER_PHASES_DIR)/power.log
+	grep -E '^(idle|intake|sweep|merge|run):' $(POWER_PHASES_DIR)/power.log
