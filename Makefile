@@ -54,11 +54,13 @@ power-sources:
 # on that. Each of the four steppings then gets its sign-off run (--record),
 # its own checks and its hand-off views. Every step is keyed on the content
 # of its inputs and leaves a .pass file only when it passed, so a second call
-# redoes only what changed or failed. Steps run two at a time, but the
-# sign-off runs, which all write runs/signoff.csv, take turns, and so do the
-# own checks, which share work folders. A miss fails the target, but every
+# redoes only what changed or failed. Steps run three at a time. The
+# sign-off runs, which all write runs/signoff.csv, take turns and set the
+# pace: the ECO rounds run beside them, and a stepping's own checks and
+# hand-off views follow its sign-off run. The own checks, which share work
+# folders, take turns too. A miss fails the target, but every
 # step that does not depend on it still runs.
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
 RELEASE_KEYS = $(KEY_DIR)/release
 RELEASE_STEPPINGS = em flight em_rev11 flight_rev11
 EM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tgm/em
@@ -129,6 +131,7 @@ $(RELEASE_KEYS)/signoff-$(1).key: FORCE $(ECO_KEYS)/$(1).key build/power/sources
 build/signoff/$(RELEASE_NAME_$(1)).ran: $(RELEASE_KEYS)/signoff-$(1).key | $(ECO_RESULTS)/$(1)/6_final.odb \
     $(if $(RELEASE_BEFORE_$(1)),build/signoff/$(RELEASE_NAME_$(RELEASE_BEFORE_$(1))).ran)
 	rm -f $$@ build/signoff/$(RELEASE_NAME_$(1)).pass
+	mkdir -p build/signoff
 	set -o pipefail; $$(SIGNOFF) run $(RELEASE_CONFIG_$(1)) --record --out build/signoff/$(RELEASE_NAME_$(1)) 2>&1 \
 	  | tee build/signoff/$(RELEASE_NAME_$(1)).log; echo $$$$? > build/signoff/$(RELEASE_NAME_$(1)).status
 	touch $$@
@@ -141,7 +144,8 @@ build/signoff/$(RELEASE_NAME_$(1)).pass: build/signoff/$(RELEASE_NAME_$(1)).ran
 $(RELEASE_KEYS)/checks-$(1).key: FORCE $(ECO_KEYS)/$(1).key $(RELEASE_AFTER_$(1))
 	$$(call write_key,$(CHECK_KEY_INPUTS) $(ECO_KEYS)/$(1).key $(RELEASE_EXTRA_$(1)) $(KEY_DIR)/tools.key,)
 
-build/checks/$(1).pass: $(RELEASE_KEYS)/checks-$(1).key | $(ECO_RESULTS)/$(1)/6_final.odb
+build/checks/$(1).pass: $(RELEASE_KEYS)/checks-$(1).key | $(ECO_RESULTS)/$(1)/6_final.odb \
+    build/signoff/$(RELEASE_NAME_$(1)).ran
 	rm -f $$@
 	mkdir -p $$(@D)
 	flock $(KEY_DIR)/checks.lock $$(release_checks_$(1))
@@ -150,7 +154,8 @@ build/checks/$(1).pass: $(RELEASE_KEYS)/checks-$(1).key | $(ECO_RESULTS)/$(1)/6_
 $(RELEASE_KEYS)/handoff-$(1).key: FORCE $(ECO_KEYS)/$(1).key build/power/sources.pass
 	$$(call write_key,$(HANDOFF_KEY_INPUTS) $(ECO_KEYS)/$(1).key $(KEY_DIR)/tools.key,)
 
-$(HANDOFF_DIR)/$(1).pass: $(RELEASE_KEYS)/handoff-$(1).key | $(ECO_RESULTS)/$(1)/6_final.odb
+$(HANDOFF_DIR)/$(1).pass: $(RELEASE_KEYS)/handoff-$(1).key | $(ECO_RESULTS)/$(1)/6_final.odb \
+    build/signoff/$(RELEASE_NAME_$(1)).ran
 	rm -rf $$@ $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)
 	$$(MAKE) --no-print-directory -j1 -k handoff-stepping HANDOFF_STEPPING=$(1)
 	touch $$@

@@ -150,8 +150,9 @@ with its Python module (`$PYTHON_EXE`), Python 3.11 and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: scenario files against the model, sign-off of lock, design, bench and mutants for release 1.0 and revision 1.1, the flow through global placement, the floorplan check and its bad inputs, early sign-off on the placed database |
+| `make test` | the CI set: scenario files against the model, sign-off of lock, design, bench and mutants for release 1.0 and revision 1.1, the register side of both against the reference model, the flow through global placement, the floorplan check and its bad inputs, early sign-off on the placed database |
 | `make bench` | the testbench on the RTL through the sign-off command |
+| `make regs-model`, `make rev11-regs-model`, `make regs-model-cases` | the register side of release 1.0 and revision 1.1 against the reference model at every `clk_apb` edge, and the planted model fault that it must reject |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make gds` | the base flow to a routed GDS |
 | `make em` | two ECO rounds on the base against the sign-off extraction: the engineering model |
@@ -162,9 +163,20 @@ with its Python module (`$PYTHON_EXE`), Python 3.11 and the IHP SG13G2 kit in
 | `make em-rev11`, `make flight-rev11` | the revision 1.1 ECO on `em`, and the flight ECO on that with its change count and flight SDC check |
 | `make rev11-checks REV11_STEPPING=em_rev11` | the own checks on a revision 1.1 stepping, and its change count against `em` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of all four steppings in `build/handoff/`, read back and compared |
+| `make handoff-check-cases`, `make check-eco-cases` | the bad inputs of the hand-off and ECO checks, on a built stepping |
 | `make layout-picture FLOW_VARIANT=em` | the layout picture and a bank-channel view |
-| `make signoff-rev11` | revision 1.1 of both steppings on `em`, with their sign-off runs (`--record`) and own checks |
-| `make signoff` | everything above from the RTL, with the four sign-off runs (`--record`) and the own checks |
+| `make power-analysis`, `make power-phases` | power of `em_rev11` by unit, class, clock gating, clock tree, sizing and SRAM access, and by phase of the frame (`runs/power_analysis.rst`) |
+| `make signoff-rev11` | revision 1.1 of both steppings on `em`, with their sign-off runs (`--record`), own checks and hand-off views |
+| `make signoff` | everything from the RTL: the four steppings, their sign-off runs (`--record`), own checks and hand-off views |
+
+Every stage of `make signoff` is keyed on the content of its inputs (hashes
+in `build/keys/`), not on file dates. A build folder kept from an earlier
+checkout is reused as it stands, and a changed input redoes its stage and
+every stage after it. Three steps run at a time (`SIGNOFF_JOBS`). The sign-off
+runs take turns in a fixed order, so `runs/signoff.csv` is written the same
+way each time, and a stepping's own checks and hand-off views follow its
+sign-off run. A step leaves a `.pass` file only when it passed, so a second
+call redoes only what failed or changed.
 
 `build/` holds every result and is never committed. CI runs `.ci/run`, which
 calls `make test`.
