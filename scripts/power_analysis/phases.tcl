@@ -10,27 +10,12 @@ set phases {idle intake sweep merge}
 set period 8.62e-9
 
 # Typical corner, as at sign-off
-set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
-}
-set inputs [concat $libraries [list $::env(ANALYSIS_ODB) $::env(ANALYSIS_SPEF) $::env(ANALYSIS_SDC) $::env(ANALYSIS_PINS)]]
+set inputs [list $::env(ANALYSIS_PINS)]
 foreach phase $phases {
   lappend inputs $::env(ANALYSIS_ACTIVITY_DIR)/$phase.activity
 }
-foreach file $inputs {
-  if { ![file readable $file] } {
-    puts "POWER_PHASES FAIL: missing $file"
-    exit 1
-  }
-}
-foreach library $libraries {
-  read_liberty $library
-}
-read_db $::env(ANALYSIS_ODB)
-read_spef $::env(ANALYSIS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(ANALYSIS_SDC)
+source [file join [file dirname [info script]] load.tcl]
+load_block POWER_PHASES typ_1p20V_25C $inputs
 
 proc captured { args } {
   sta::redirect_string_begin

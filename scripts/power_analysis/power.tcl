@@ -10,23 +10,8 @@ foreach name {ANALYSIS_ODB ANALYSIS_SPEF ANALYSIS_SDC ANALYSIS_ACTIVITY ANALYSIS
 set out_dir $::env(ANALYSIS_OUT)
 
 # Typical corner, as at sign-off
-set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
-}
-foreach file [concat $libraries [list $::env(ANALYSIS_ODB) $::env(ANALYSIS_SPEF) $::env(ANALYSIS_SDC) $::env(ANALYSIS_ACTIVITY)]] {
-  if { ![file readable $file] } {
-    puts "POWER_ANALYSIS FAIL: missing $file"
-    exit 1
-  }
-}
-foreach library $libraries {
-  read_liberty $library
-}
-read_db $::env(ANALYSIS_ODB)
-read_spef $::env(ANALYSIS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(ANALYSIS_SDC)
+source [file join [file dirname [info script]] load.tcl]
+load_block POWER_ANALYSIS typ_1p20V_25C [list $::env(ANALYSIS_ACTIVITY)]
 
 # The sign-off run writes the activity as a Tcl array in its own namespace.
 namespace eval ::so {}

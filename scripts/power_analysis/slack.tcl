@@ -10,23 +10,8 @@ set out_dir $::env(ANALYSIS_OUT)
 set margin 0.5
 
 # Slow corner
-set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-}
-foreach file [concat $libraries [list $::env(ANALYSIS_ODB) $::env(ANALYSIS_SPEF) $::env(ANALYSIS_SDC)]] {
-  if { ![file readable $file] } {
-    puts "POWER_ANALYSIS FAIL: missing $file"
-    exit 1
-  }
-}
-foreach library $libraries {
-  read_liberty $library
-}
-read_db $::env(ANALYSIS_ODB)
-read_spef $::env(ANALYSIS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(ANALYSIS_SDC)
+source [file join [file dirname [info script]] load.tcl]
+load_block POWER_ANALYSIS slow_1p08V_125C {}
 
 proc worst_setup {} {
   sta::redirect_string_begin
