@@ -172,9 +172,12 @@ The configuration-taken interrupt of revision 1.1 was read against the
 requirements and the register description before it was specified, which
 gave rows U1 to U3. The specified change was then reviewed with only the
 requirements, the specification, the interface description and the patch,
-which gave rows V1 to V12. The bench runs named here are those of the
-revision 1.1 bench (``eco/rev_1_1_tb.patch``), which checks ``apb_irq`` at
-every ``clk_apb`` edge against its own prediction from the ports.
+which gave rows V1 to V12, and row V13 records a bench cleanup. The bench
+runs named here are those of the revision 1.1 bench
+(``eco/rev_1_1_tb.patch``), which checks ``apb_irq`` at every ``clk_apb``
+edge against its own prediction from the ports. Where a row names a check of
+release 1.0 behaviour, the base bench holds it too. Both benches ran in CI
+and in sign-off run 5, and ``regs-model`` and ``rev11-regs-model`` run in CI.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +232,17 @@ every ``clk_apb`` edge against its own prediction from the ports.
      - serious
      - The model clears bit 1 at a configuration write and sets it only at
        an explicit take of the outstanding transfer.
-     - not covered: no run compares the model's register side with the
-       design
+     - runs ``regs-model`` and ``rev11-regs-model`` (in CI): a seeded
+       sequence of APB accesses, configuration and ``MOTION`` writes,
+       ``IRQ_STATUS`` clears, ``IRQ_ENABLE`` writes, two short frames and
+       resets of each domain, alone and together, replayed through the
+       model with the take at each fall of ``STATUS[1]``. Every read,
+       ``apb_pslverr`` and ``apb_irq`` is compared at every ``clk_apb``
+       edge (66,055 and 66,034 edges, 193 and 214 of them with a free
+       outcome accepted either way). ``STATUS[1:0]`` and ``apb_pready`` are
+       not compared, and the bench takes the take and image-arrival edges
+       from two signals inside ``u_regs``. ``regs-model-cases`` fails the
+       model with bit 1 set at the write (2,031 differences).
    * - V3
      - A release 1.0 driver that tests ``IRQ_STATUS`` as a whole reads 0x2
        after every transfer, because bit 1 is set whether or not it is
@@ -271,24 +283,41 @@ every ``clk_apb`` edge against its own prediction from the ports.
      - minor
      - The description states which edge a read samples and asks software
        to clear only the bits that its read returned set.
-     - partly: the bench accepts read data from either of the two edges
-       before the read completes, which is looser than the description
+     - bench, every run: each ``IRQ_STATUS`` read without a wait state is
+       held to ``apb_irq`` at the edge that ends its setup phase (bit 0
+       with ``IRQ_ENABLE`` at 1, both bits in the revision 1.1 prediction),
+       and ``registers`` reads back to back until a set has met the setup
+       edge and the edge before it. Reads that waited out an APB reset
+       still accept either edge. Fails a design whose read shows the
+       register one edge late.
    * - V8
      - The register side computes its request and load pulse at the edge at
        which it sees the core reset from the state before it, so
        ``STATUS[1]`` falls one edge later than the description said.
      - minor
      - Release 1.0 text corrected: ``STATUS`` reads 0x0000_0001 from the
-       third or fourth edge after ``rst_core_n`` falls, and ``STATUS[1:0]``
-       of 0 proves nothing in the first four cycles.
-     - not covered at the exact edge
+       third edge after ``rst_core_n`` falls (the fourth for a fall less
+       than 2 ns before the first edge), and ``STATUS[1:0]`` of 0 proves
+       nothing in the first four cycles.
+     - bench ``core_reset``: ``STATUS`` read back to back across core
+       resets at nine fall points of a ``clk_apb`` period: the old value to
+       the second edge, 0x0000_0001 from the third, or the fourth for a
+       fall less than 2 ns before the first edge. The description now
+       states that freedom, because "the third or fourth" alone passed a
+       design with one more synchronizer stage. Fails such a design.
    * - V9
      - For the same reason, motion loaded at the edge after the register
        side sees the core reset is lost, one cycle later than the
        description said.
      - minor
-     - Release 1.0 text corrected to four ``clk_apb`` cycles.
-     - not covered
+     - Release 1.0 text corrected: motion loaded up to the third edge
+       after the fall is lost (the fourth for a fall less than 2 ns before
+       the first edge).
+     - bench ``core_reset``: a lone ``MOTION`` write loaded at the second
+       to fifth edge after the fall, at three fall points, read back while
+       the core is in reset: lost up to the third edge, still unsent from
+       the fourth, and sent after the reset. Fails a design with one more
+       synchronizer stage.
    * - V10
      - For the same reason, the request can stay up for 4 Ta after
        ``rst_core_n`` falls, not 3 Ta, which moves the minimum reset length.
@@ -303,10 +332,23 @@ every ``clk_apb`` edge against its own prediction from the ports.
      - minor
      - Release 1.0 text corrected: the core may take the image, and its
        motion is then applied once.
-     - not covered for the motion
+     - bench ``apb_reset``: an APB reset at nine points in the two
+       ``clk_apb`` cycles before ``STATUS[1]`` would fall after a
+       ``MOTION`` write, and the next map must show the motion exactly
+       once. Fails a core that drops the motion of a transfer taken during
+       an APB reset. A fault that sends the motion twice was first caught
+       by the older reset sweep of the same run.
    * - V12
      - The port table, the register table and the interrupt section still
        described release 1.0 only.
      - editorial
      - Both revisions named where they differ.
      - none needed
+   * - V13
+     - The swap run repeated ten lines of ragged reads, kept until now
+       because the revision 1.1 bench patch had to apply exactly to the
+       committed bench.
+     - editorial
+     - Folded into one loop when the patch was regenerated for the checks
+       of V7 to V11.
+     - both benches pass in ``make ci-signoff`` and ``make rev11-bench``

@@ -8,8 +8,8 @@ clocks, ``clk_core`` at 116 MHz and ``clk_apb`` at 50 MHz, and has full scan.
 The ports and their rules are set out in the interface description, and the
 design, floorplan and grid in the block specification.
 
-The figures below come from sign-off run 4, which built release 1.0 from a
-clean checkout and revision 1.1 on its engineering model. They are the
+The figures below come from sign-off run 5, which built release 1.0 and
+revision 1.1 from a clean checkout in one ``make signoff``. They are the
 engineering model's of release 1.0 unless another stepping is named.
 
 Steppings
@@ -45,10 +45,10 @@ touching the chip's floorplan or grid.
    * - netlist, layout, parasitics, timing models
      - its own
      - its own
-   * - setup slack, slow corner (sign-off run 4)
+   * - setup slack, slow corner (sign-off run 5)
      - +1.050 ns
      - +1.098 ns
-   * - hold slack, fast corner (sign-off run 4)
+   * - hold slack, fast corner (sign-off run 5)
      - +0.031 ns
      - +0.032 ns
    * - cells changed against ``em``
@@ -85,10 +85,10 @@ of one can replace the other's without touching the chip's floorplan.
    * - chain 7
      - 237 flip-flops (235 in release 1.0)
      - 237
-   * - setup slack, slow corner (sign-off run 4)
+   * - setup slack, slow corner (sign-off run 5)
      - +1.049 ns
      - +1.098 ns
-   * - hold slack, fast corner (sign-off run 4)
+   * - hold slack, fast corner (sign-off run 5)
      - +0.031 ns
      - +0.032 ns
 
@@ -176,7 +176,7 @@ the mean of that standoff: input delays become shorter and output delays
 longer by it. The header of each SDC names the register, its standoff and
 its spread. The delays in the written SDC are therefore the budgets of the
 interface tables plus or minus a few picoseconds, as in this example from
-the engineering model of sign-off run 4.
+the engineering model of sign-off run 5 (the same as in run 4).
 
 .. list-table::
    :header-rows: 1

@@ -186,3 +186,43 @@ that figure. Records of each run are beside this file.
      - 0
      - 0
      - 604,333
+   * - ``signoff_run_5``, first attempt (commit 85dc6c5)
+     - stopped by hand after the first sign-off run, whose log could not be read
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff_run_5``, engineering model (one ``make signoff`` of all four steppings from empty, commit 113ff7a)
+     - sign-off, SIGNOFF PASS, every own and hand-off check
+     - +1.050
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 603,620
+   * - ``signoff_run_5``, flight stepping
+     - sign-off, SIGNOFF PASS, every own and hand-off check
+     - +1.098
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 603,849
+   * - ``signoff_run_5``, revision 1.1 engineering model
+     - sign-off, SIGNOFF PASS, every own and hand-off check
+     - +1.049
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 604,104
+   * - ``signoff_run_5``, revision 1.1 flight stepping
+     - sign-off, SIGNOFF PASS, every own and hand-off check
+     - +1.098
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 604,333

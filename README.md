@@ -32,29 +32,22 @@ from `ID`. It is a functional ECO on the routed `em` of release 1.0
 on that. The release 1.0 RTL stays frozen, and revision 1.1 is a patch in
 `eco/` applied to a copy of it.
 
-**Release 1.0 is signed off**, from sign-off run 4 (`runs/signoff_run_4.rst`)
-at commit 1cbd3e5: one `make signoff` from an empty build folder on a clean
-clone, with the locked limits beside it, exited 0 in 2 h 0 min at eight
-threads. It gave SIGNOFF PASS for `tgm` (em, lock check passing) and
-`tgm-flight`, every own check on both layouts passed, and every hand-off
-check passed, the written SDC now within 0.15 ps (em) and 0.30 ps (flight)
-of the block's own timing at every corner. `signoff run --release` passed on
-both configurations. The later commits add revision 1.1 and its make
-targets, let the change count admit a stated number of new flip-flops on the
-clock nets (none for release 1.0, which is judged as before), and change
-documents. None of them changes an input of release 1.0's databases.
-
-**Release 1.1** is revision 1.1 at commit d77f51d, built in sign-off run 4 by
-`make signoff-rev11` and `make handoff` in a second clone on that run's `em`
-database: SIGNOFF PASS for `tgm-rev11` and `tgm-rev11-flight`, also with
-`--release`, every own check on both, and every hand-off check of both. It
-was not built by the
-same `make signoff` as release 1.0 from an empty folder (see Open items).
+**Release 1.0 and release 1.1 are signed off**, from sign-off run 5
+(`runs/signoff_run_5.rst`) at commit 113ff7a: one `make signoff` from an
+empty build folder on a clean clone, with the locked limits beside it, an
+empty home folder and the pinned eight threads, built the four steppings
+and their hand-off views and exited 0 in 2 h 15 min. It gave SIGNOFF PASS
+for `tgm` (em, lock check passing), `tgm-flight`, `tgm-rev11` and
+`tgm-rev11-flight`, every own check and every hand-off check passed on all
+four, and `signoff run --release` passed on all four configurations. The
+databases equal those of sign-off run 4, and `runs/signoff.csv` was
+rewritten byte for byte. The later commits change documents, run records
+and the power analysis scripts, none of which is an input of a build step.
 
 ## Targets and results
 
-Figures from sign-off run 4 (`runs/signoff_run_4.rst`): release 1.0 at
-commit 1cbd3e5 and revision 1.1 at commit d77f51d. Setup is at the slow
+Figures from sign-off run 5 (`runs/signoff_run_5.rst`), all four steppings
+at commit 113ff7a. Setup is at the slow
 corner (1.08 V, 125 C) and hold at the fast corner.
 
 | target | required | em | flight | em_rev11 | flight_rev11 |
@@ -78,8 +71,9 @@ corner (1.08 V, 125 C) and hold at the fast corner.
 | intake throughput, sweep time | >= 1 point per cycle, <= 1.06 x 1,024 x 24 cycles | 1.0, ratio 1.046 | same RTL | 1.0, ratio 1.046 | same RTL as em_rev11 |
 | synthesized cells | <= 62,000 (about 31,000 planned) | 29,928 | 29,928 | 29,958 | 29,958 |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.6%; 30 and 20 | same bench | 99.3% / 98.6%; 30 and 20 (revision 1.1 bench) | same bench |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.8%; 30 and 20 | same bench | 99.3% / 98.8%; 30 and 20 (revision 1.1 bench) | same bench |
 | own checks (four-state, final, clock-pin slew, scan shift) | pass | pass | pass, and the flight SDC check | pass, chain 7 at 237 | pass, and the flight SDC check |
+| hand-off read-back (abstract, supply netlist, timing models, SDC) | pass | pass | pass | pass | pass |
 
 SRAM timing and power come from the kit's Liberty views, so the macro path
 and power figures are estimates. The IR-drop figure assumes chip TopMetal2
@@ -89,10 +83,6 @@ straps every 200 um per net (`scripts/power_sources.tcl`).
 
 Nothing is pending in `signoff/pending`. These misses and limits stand:
 
-- Release 1.1 was not built by one `make signoff` from an empty build folder
-  together with release 1.0. `make signoff` now builds all four steppings,
-  but the run that gave its figures built revision 1.1 in a second clone on
-  a copy of sign-off run 4's `em` database, to fit the session.
 - The flight stepping's 60 ps and 0.8 ns cannot be stated in its sign-off
   configuration, because an included file cannot override the locked 1.2 ns
   and a clock entry with 60 ps did not bind. They stand in the flight SDCs,
@@ -102,15 +92,35 @@ Nothing is pending in `signoff/pending`. These misses and limits stand:
   reads the finished map can be running. A needless one-cycle wait during
   such a merge still passes. A monitor bound to the map macros was refused
   by the sign-off command as reaching inside the design (design review R7).
-- Revision 1.1 review: the reference model's register side is compared with
-  the design by no run (row V2), the exact edge of the core-reset window and
-  the motion lost in it are not tested (V8, V9, V11), and the bench accepts
-  read data from either of two edges (V7).
-- The hand-off checks compare the abstract with the layout by pins and
-  outline only and do not read `tgm_pwr.v` back.
+- The register-side comparison with the reference model (`make
+  regs-model`) runs one seed, compares neither `STATUS[1:0]` nor
+  `apb_pready`, and takes the edges of a transfer's take and of the status
+  image's arrival from two signals inside `u_regs`. In release 1.0 only two
+  maps raise `apb_irq`, so a one-edge lag of the interrupt would be seen
+  around those two only.
+- The core-reset window checks (design review V8, V9) rest on a stated
+  freedom of one edge for a fall less than 2 ns before the first
+  `clk_apb` edge, which the bench derives from the description's aperture
+  figures. A motion sent twice after an APB reset is caught by the older
+  reset sweep, not by the V11 check.
 - 2,998 decap cells (about 100 pF, an estimate) sit where the static drop
   is highest, in the logic between the banks, and none in the bank channels
   or at the SRAM supply pins (block specification, Decoupling).
+- The power record (`runs/power_analysis.rst`) leaves glitch power out, and
+  the map macros took 157 fewer prior reads than it expects, which that
+  run does not explain.
+
+## Run records
+
+| record | what it holds |
+|---|---|
+| `runs/runs.rst` | the table of runs: stage reached, slack, overflow, DRC, area |
+| `runs/signoff_run_5.rst` | the sign-off of releases 1.0 and 1.1 from one `make signoff`, and the reuse of a kept build folder |
+| `runs/power_analysis.rst` | power of `em_rev11` on the sustained workload, by unit, class, phase, clock gating, clock tree, sizing and SRAM access, with ranked recoveries |
+| `runs/eco_rev11.rst` | the revision 1.1 ECO |
+| `runs/signoff_run_4.rst`, `runs/signoff_run_3.rst`, `runs/signoff_run_1.rst` | earlier sign-off runs |
+| `runs/eco_flight_dev.rst`, `runs/handoff_dev.rst` | the flight ECO and the hand-off views as they were developed |
+| `runs/place_trial_1.rst`, `runs/route_trial_*.rst`, `runs/sizing.rst` | floorplan, placement and routing trials |
 
 ## RTL freeze
 
