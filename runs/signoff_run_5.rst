@@ -126,7 +126,8 @@ result and pass file there kept its time, which was checked afterwards).
 * With nothing changed, ``make signoff`` computed the keys, found every one
   equal, and exited 0 in 2.2 s. Nothing was rebuilt, not even the
   synthesis of the patched copy, although every source file of the clone
-  was newer than every result.
+  was newer than every result. A fresh clone of commit eadbbc6, which adds
+  the records of this run, did the same over another copy (1.8 s, exit 0).
 * With a comment added to ``scripts/handoff/power_pins.tcl``, ``make
   signoff`` found the four hand-off keys changed and nothing else, rebuilt
   the hand-off views of the four steppings, passed every read-back check,
