@@ -319,8 +319,11 @@ function needs on the same scenario. For a bank that is one read and one
 write per point binned into its columns, half of the 4,928 sweep reads of
 each map, one clearing write per cell in each sweep and 512 clearing writes
 after reset. For the map macros it is 1,024 writes per map, the planner's
-1,024 reads of each map in this workload, and 1,024 prior reads for the
-second and third maps only.
+1,024 reads of each map in this workload, and one prior read for each cell
+of the second and third maps whose moved position lies in the grid. The
+scenario moves the prior by (2, -1) before the second map and by (1, 1)
+before the third (its two ``MOTION`` writes), so 30 x 31 = 930 and
+31 x 31 = 961 cells have a prior, 1,891 in all.
 
 .. list-table::
    :header-rows: 1
@@ -342,17 +345,17 @@ second and third maps only.
      - 10,141
    * - u_map_0
      - 1,985
-     -
+     - 1,985
      - 1,024
-     -
+     - 1,024
    * - u_map_1
      - 2,978
-     -
+     - 2,978
      - 2,048
-     -
+     - 2,048
    * - both map macros
      - 4,963
-     - 5,120
+     - 4,963
      - 3,072
      - 3,072
 
@@ -360,12 +363,13 @@ No macro is read or written more often than the function needs. The banks
 take 7 and 10 fewer reads than points plus sweep reads, which fits the reads
 that the accumulator suppresses when a cell is written in the same cycle.
 The writes match exactly. Maps 1 and 3 were written into ``u_map_1`` and map
-2 into ``u_map_0``. If the planner's reads of each map come from the macro
-that holds it, ``u_map_1`` served 930 prior reads (the second merge) and
-``u_map_0`` 961 (the first and third merges together). So the first merge,
-which has no prior map, read none or almost none, and each later merge read
-fewer priors than its 1,024 cells. That shortfall (157 reads in all) is not
-explained by this run.
+2 into ``u_map_0``, so ``u_map_1`` serves the planner's reads of maps 1 and
+3 and the second merge's 930 prior reads, and ``u_map_0`` the planner's
+reads of map 2 and the third merge's 961. The first merge has no prior map
+and reads none. Both macros take exactly the reads that the function needs.
+A merge reads a prior only where the moved position lies in the grid (Map
+merge in the specification), and the 157 cells of the second and third
+maps without one account for the difference from 1,024 prior reads a map.
 
 Clock gating
 ------------
@@ -906,5 +910,3 @@ Not measured
   sign-off extraction without rerouting. Hold, the fast corner and the clock
   pin slew were not checked after it.
 * Removal of repair buffers and a smaller leaf clock buffer were not priced.
-* The 157 map macro reads short of the count that the function was expected
-  to need are not explained.
