@@ -6,6 +6,7 @@ import copy
 import importlib.util
 import re
 import sys
+from collections import namedtuple
 from itertools import combinations
 
 # The register side sees a core reset at the second or third clk_apb edge
@@ -18,9 +19,23 @@ CORE_PERIOD_NS = 8.62
 # replay allows that once 90% of the sweep has passed since the last point.
 SWEEP_SHARE = 0.9
 
-STATUS_MASK = 0xFFFF_FFFC
+# Synchronizer timing, in ns. The aperture is the description's bound on
+# clock-to-output and synchronizer aperture. A reset edge less than 2 ns
+# before the first clk_apb edge may be seen one edge late, which the
+# description states for the fall of rst_core_n and which we also take as the
+# meaning of "close" for the release of rst_apb_n.
+APERTURE_NS = 1.0
+RESET_CLOSE_NS = 2.0
 
-EDGE = re.compile(r"E (\S+) ([01x]{4}) ([0-9a-fx]{3}) ([0-9a-fx]{8}) ([0-9a-fx]{8}) ([01x]) ([01x]) ([01x]) ([01x]) ([01x])$")
+# The acknowledge rises 2 Tc to 3 Tc after the request (first stage, second
+# stage, then the core's copy), 17.24 to 26.86 ns with the aperture, so the
+# register side's first stage samples it at the first or second clk_apb edge
+# after the request rose and its second stage one edge later. The fall
+# follows the request's fall the same way. The synchronized acknowledge
+# therefore follows the request after 2 or 3 edges, and which one is free.
+ACK_LAG = (2, 3)
+
+EDGE = re.compile(r"E (\S+) ([01x]{4}) ([0-9a-fx]{3}) ([0-9a-fx]{8}) ([0-9a-fx]{8}) ([01x]) ([01x]) ([01x]{2}) ([01x]) ([01x])$")
 RESET = re.compile(r"R (\S+) (core|apb) ([01])$")
 POINT = re.compile(r"P (\S+) (-?\d+) (-?\d+) (-?\d+) ([01])$")
 END = re.compile(r"END (\d+) edges (\d+) points (\d+) frames (\d+) resets$")
@@ -50,9 +65,62 @@ class Snapshot:
     """One status image that the registers may show."""
 
     def __init__(self, status, frame_points, placeholder=False):
-        self.status = status & STATUS_MASK
+        self.status = status
         self.frame_points = frame_points
         self.placeholder = placeholder
+
+
+# Register side of the configuration transfer
+# The model takes every transfer at once, so STATUS[1:0] and apb_pready are
+# predicted here from the interface description (the STATUS fields, the
+# configuration transfer and the resets). The description orders the events
+# but leaves some synchronizer edges free, so, as for the core reset window,
+# every outcome that it allows is accepted. The replay follows the set of
+# states that it allows and keeps those that agree with the trace at each
+# edge.
+
+Side = namedtuple("Side", "released ready stage1 running unsent load request ack_seen age busy")
+
+# The state that rst_apb_n sets: the image to be sent, the core not yet seen
+# running, busy, and apb_pready low.
+SIDE_RESET = Side(released=False, ready=False, stage1=False, running=False, unsent=True, load=False,
+                  request=False, ack_seen=False, age=ACK_LAG[-1], busy=True)
+
+
+def side_status(side):
+    """STATUS[1:0] of a register-side state."""
+    outstanding = side.load or side.request or (side.unsent and side.running)
+    return (int(outstanding) << 1) | int(side.busy)
+
+
+def side_next(side, write, stage1_values, released_values):
+    """Every state that may follow one clk_apb edge."""
+    if not side.released:
+        return {SIDE_RESET._replace(released=released) for released in released_values}
+
+    # A threshold or MOTION write marks the image unsent, and so does a core
+    # reset. A registered load pulse takes it once the core is seen running,
+    # no request is up and the acknowledge is seen low. The request rises
+    # with the holding register one edge later and falls at the edge after
+    # the acknowledge is seen, or when the core is seen in reset.
+    unsent = write or not side.running or (side.unsent and not side.load)
+    load = side.unsent and side.running and not (side.load or side.request or side.ack_seen)
+    request = side.running and (side.load or (side.request and not side.ack_seen))
+
+    # Busy until the first transfer after a reset is acknowledged
+    busy = not (side.running and (not side.busy or (side.request and side.ack_seen)))
+
+    age = 0 if request != side.request else min(side.age + 1, ACK_LAG[-1])
+    if age >= ACK_LAG[-1]:
+        acks = {request}
+    elif age >= ACK_LAG[0]:
+        acks = {side.ack_seen, request}
+    else:
+        acks = {side.ack_seen}
+
+    return {Side(released=True, ready=True, stage1=stage1, running=side.stage1, unsent=unsent, load=load,
+                 request=request, ack_seen=ack_seen, age=age, busy=busy)
+            for stage1 in stage1_values for ack_seen in acks}
 
 
 class Replay:
@@ -70,8 +138,14 @@ class Replay:
         self.time = 0.0
         self.apb_low = False
         self.apb_fell = False
-        self.core_low = False
+        self.core_low = True
         self.core_fall_edge = None
+        self.core_change_time = float("-inf")
+        self.apb_release_edge = None
+        self.apb_release_time = 0.0
+        self.apb_release_close = False
+        self.sides = {SIDE_RESET}
+        self.status_bits = {side_status(SIDE_RESET)}
         self.outstanding = 0
         self.irq_free = 0
         self.motion_writes = []
@@ -85,6 +159,8 @@ class Replay:
 
         self.compared = 0
         self.skipped = 0
+        self.status_free = 0
+        self.busy_clears = 0
         self.reads = 0
         self.reads_free = 0
         self.writes = 0
@@ -124,8 +200,10 @@ class Replay:
         module = self.module
         window = self.in_core_window()
         if word == module.REG_STATUS:
-            values = {snap.status for snap in self.snapshots[self.low:]}
-            return values | {0} if window else values
+            images = {snap.status for snap in self.snapshots[self.low:]}
+            if window:
+                images.add(0)
+            return {image | bits for image in images for bits in self.status_bits}
         if word == module.REG_FRAME_POINTS:
             values = {snap.frame_points for snap in self.snapshots[self.low:]}
             return values | {0} if window else values
@@ -148,8 +226,13 @@ class Replay:
                 self.motion_writes = []
                 self.sample = None
                 self.snapshots.insert(self.low, Snapshot(0, 0, placeholder=True))
+                self.sides = {SIDE_RESET}
+            else:
+                self.apb_release_edge = self.edge + 1
+                self.apb_release_time = self.time
         else:
             self.core_low = level == 0
+            self.core_change_time = self.time
             if level == 0:
                 self.resets["core"] += 1
                 self.core_fall_edge = self.edge + 1
@@ -183,12 +266,44 @@ class Replay:
     def advance_status(self, word, observed):
         for index in range(self.low, len(self.snapshots)):
             snap = self.snapshots[index]
-            value = snap.status if word == self.module.REG_STATUS else snap.frame_points
+            if word == self.module.REG_STATUS:
+                value = snap.status | (observed & 3)
+            else:
+                value = snap.frame_points
             if value == observed:
                 self.low = index
                 return
 
-    def clock_edge(self, time, bus, address, data, read_data, error, irq, outstanding, arrival, done):
+    def released_values(self):
+        """Synchronized rst_apb_n just after this edge: high from the second
+        edge after the release, or the third when it was close to the first."""
+        if self.apb_low or self.apb_release_edge is None:
+            return {False}
+        index = self.edge - self.apb_release_edge + 1
+        if index < 2:
+            return {False}
+        if index == 2 and self.apb_release_close:
+            return {False, True}
+        return {True}
+
+    def core_seen_values(self):
+        """What the first stage of the core-running synchronizer samples at
+        this edge. The core's own reset synchronizer releases at the second
+        clk_core edge after rst_core_n rises, or the third within the
+        aperture, and asserts at once."""
+        if self.core_low:
+            if self.core_fall_edge is not None and self.edge == self.core_fall_edge \
+                    and self.time - self.core_change_time < RESET_CLOSE_NS:
+                return {False, True}
+            return {False}
+        elapsed = self.time - self.core_change_time
+        if elapsed <= CORE_PERIOD_NS - APERTURE_NS:
+            return {False}
+        if elapsed > 2 * CORE_PERIOD_NS + 2 * APERTURE_NS:
+            return {True}
+        return {False, True}
+
+    def clock_edge(self, time, bus, address, data, read_data, error, irq, status, arrival, done):
         module = self.module
         self.edge += 1
         self.time = time
@@ -196,6 +311,19 @@ class Replay:
         word = address & 0xFFC
         window = self.in_core_window()
         free = False
+        side_free = False
+        outstanding = status >> 1
+        if self.edge == self.apb_release_edge:
+            self.apb_release_close = time - self.apb_release_time < RESET_CLOSE_NS
+
+        # apb_pready as sampled, against the states before the edge
+        readies = {side.ready for side in self.sides}
+        kept = {side for side in self.sides if side.ready == bool(ready)}
+        if kept:
+            self.sides = kept
+        else:
+            self.miss(f"apb_pready {ready}, model {int(not ready)}")
+        side_free |= len(readies) > 1
 
         if self.frame_pending and not self.map_ahead and time >= self.frame_end_ns + self.sweep_ns:
             ahead = copy.copy(self.model)
@@ -211,10 +339,7 @@ class Replay:
                 raise ValueError("an access completed without a sampled setup phase")
             sample_word, sample_write, values, sample_data, sample_error = self.sample
             name = f"{'write' if sample_write else 'read'} {sample_word:03x}"
-            if sample_word == module.REG_STATUS and not sample_write:
-                free |= self.check(f"{name} data", values, sample_data, STATUS_MASK)
-            else:
-                free |= self.check(f"{name} data", values, sample_data)
+            free |= self.check(f"{name} data", values, sample_data)
             if sample_error != (sample_word not in self.mapped):
                 self.miss(f"{name} pslverr {sample_error}, model {int(sample_word not in self.mapped)}")
             if sample_write:
@@ -223,8 +348,7 @@ class Replay:
                 self.reads += 1
                 self.reads_free += len(values) > 1
                 if sample_word in (module.REG_STATUS, module.REG_FRAME_POINTS):
-                    mask = STATUS_MASK if sample_word == module.REG_STATUS else 0xFFFF_FFFF
-                    self.advance_status(sample_word, sample_data & mask)
+                    self.advance_status(sample_word, sample_data)
             self.sample = None
             if write:
                 self.write(word, data)
@@ -284,6 +408,28 @@ class Replay:
         expected = {int(bool(value & enable_value)) for value in self.irq_status_values()}
         free |= self.check("apb_irq", expected, irq, mask=1)
 
+        # STATUS[1:0] after the edge
+        config_write = select and enable and ready and write and word in self.config_addresses
+        stage1_values = self.core_seen_values()
+        released_values = self.released_values()
+        following = set()
+        for side in self.sides:
+            following |= side_next(side, config_write, stage1_values, released_values)
+        predicted = {side_status(side) for side in following}
+        kept = {side for side in following if side_status(side) == status}
+        if kept:
+            self.sides = kept
+        else:
+            expected = " or ".join(f"{value:02b}" for value in sorted(predicted))
+            self.miss(f"STATUS[1:0] {status:02b}, model {expected}")
+            self.sides = following
+        if any(bits & 1 for bits in self.status_bits) and not status & 1:
+            self.busy_clears += 1
+        self.status_bits = {side_status(side) for side in self.sides}
+        side_free |= len(predicted) > 1
+        self.status_free += side_free
+        free |= side_free
+
         if free:
             self.skipped += 1
         else:
@@ -314,7 +460,8 @@ def replay(trace_path, module, units):
                 if "x" in "".join(fields[1:]):
                     raise ValueError(f"{trace_path}:{number}: unknown value in '{line}'")
                 run.clock_edge(float(fields[0]), [int(bit) for bit in fields[1]], int(fields[2], 16),
-                               int(fields[3], 16), int(fields[4], 16), *(int(bit) for bit in fields[5:]))
+                               int(fields[3], 16), int(fields[4], 16), int(fields[5]), int(fields[6]),
+                               int(fields[7], 2), int(fields[8]), int(fields[9]))
             elif found := RESET.match(line):
                 run.time = float(found.group(1))
                 run.reset(found.group(2), int(found.group(3)))
@@ -360,13 +507,15 @@ def main():
             print(f"{path}: {text}")
         if len(run.mismatches) > 20:
             print(f"{path}: {len(run.mismatches) - 20} more differences")
-        print(f"{path}: {run.compared} edges compared, {run.skipped} with a free outcome, "
+        print(f"{path}: {run.compared} edges compared, {run.skipped} with a free outcome "
+              f"({run.status_free} in STATUS[1:0] or apb_pready), {run.busy_clears} busy clears, "
               f"{run.reads} reads ({run.reads_free} free), {run.writes} writes, "
               f"{run.takes} transfers taken ({run.takes_free} in a core reset window), {run.maps} maps, "
               f"{run.resets['apb']} APB and {run.resets['core']} core resets, {len(run.mismatches)} differences")
         if run.mismatches:
             failures.append(f"{len(run.mismatches)} differences in {path}")
-        if run.edge < args.min_edges or run.maps < args.min_maps or run.takes == 0 or not all(run.resets.values()):
+        if run.edge < args.min_edges or run.maps < args.min_maps or run.takes == 0 or run.busy_clears == 0 \
+                or not all(run.resets.values()):
             failures.append(f"too little exercised in {path}")
 
     compared = sum(run.compared for run in runs)

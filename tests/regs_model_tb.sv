@@ -96,10 +96,11 @@ module regs_model_tb;
   endfunction
 
   // One line per clk_apb edge: the bus as sampled at the edge, the outputs
-  // just after it, and two register-side events at the edge. STATUS[1]
-  // (transfer outstanding) is the field read at 0x030 bit 1, and a status
-  // arrival is the edge at which the STATUS and FRAME_POINTS image and the
-  // map-done flag reach the registers. Neither edge is visible at the ports.
+  // and STATUS[1:0] just after it, and the status arrival at the edge.
+  // STATUS[1:0] (transfer outstanding, busy) is the field that a read returns
+  // when its setup phase ends at the next edge. A status arrival is the edge at
+  // which the STATUS and FRAME_POINTS image and the map-done flag reach the
+  // registers. Neither is visible at the ports at every edge.
   always @(posedge clk_apb) begin
     logic       select;
     logic       enable;
@@ -107,6 +108,7 @@ module regs_model_tb;
     logic       ready;
     logic [11:0] address;
     logic [31:0] data;
+    logic [1:0] status;
     logic       arrival;
     logic       done;
     string      time_stamp;
@@ -121,10 +123,11 @@ module regs_model_tb;
     done = arrival ? dut.u_regs.status_hold_done : 1'b0;
     time_stamp = now();
     #0.1;
+    status = {dut.u_regs.config_outstanding, ~dut.u_regs.core_configured};
     if (tracing) begin
       apb_edges++;
       $fdisplay(trace, "E %s %b%b%b%b %03h %08h %08h %b %b %b %b %b", time_stamp, select, enable, write, ready,
-                address, data, apb_prdata, apb_pslverr, apb_irq, dut.u_regs.config_outstanding, arrival, done);
+                address, data, apb_prdata, apb_pslverr, apb_irq, status, arrival, done);
     end
   end
 
