@@ -8,7 +8,7 @@ CONFIG := signoff/tgm.toml
 
 .PHONY: test ci-signoff vectors-check bench lint early power-sources signoff signoff-rev11 clean
 
-test: vectors-check ci-signoff rev11-bench regs-model rev11-regs-model regs-model-cases place check-floorplan \
+test: vectors-check ci-signoff rev11-bench rev12-bench regs-model rev11-regs-model rev12-regs-model regs-model-cases place check-floorplan \
   check-floorplan-cases early
 
 # Reference model and scenario files
@@ -31,6 +31,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include eco/rev11.mk
+include eco/rev12.mk
 include tests/regs_model.mk
 include scripts/power_analysis.mk
 

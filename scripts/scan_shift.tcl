@@ -51,7 +51,9 @@ if {[file extension $design] eq ".odb"} {
 }
 
 # Cell models from the Liberty functions. The clock gates have none there and
-# get a model here. The SRAMs are idle stubs, since no chain passes through them.
+# get a model here, with the functional enable held closed, so that every
+# chain must shift through its gates on the scan enable alone. The SRAMs are
+# idle stubs, since no chain passes through them.
 set models [file join $work cells.v]
 run [file join $work cells.log] yosys -q -p "read_liberty -ignore_miss_func $library; proc; opt_clean; write_verilog -noattr $models"
 
@@ -59,7 +61,7 @@ set extra [file join $work extra.v]
 set file [open $extra w]
 puts $file {module sg13g2_slgcp_1 (input GATE, input SCE, input CLK, output GCLK);
   reg enable;
-  always_latch if (!CLK) enable = GATE | SCE;
+  always_latch if (!CLK) enable = SCE;
   assign GCLK = CLK & enable;
 endmodule
 module sg13g2_lgcp_1 (input GATE, input CLK, output GCLK);

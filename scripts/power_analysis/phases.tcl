@@ -104,6 +104,13 @@ proc measure { label cycles duration units scene summary unit_table } {
   }
   puts $summary "$label\t$cycles\t$duration\t$internal\t$switching\t$leakage\t$total"
   puts "$label: $cycles cycles, total $total W (internal $internal, switching $switching, leakage $leakage)"
+  if { $label eq "run" } {
+    foreach class {Sequential Combinational Clock Macro Pad} {
+      if { [regexp -line "^$class\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $text -> internal switching leakage total] } {
+        puts "class $class: $total W (internal $internal, switching $switching, leakage $leakage)"
+      }
+    }
+  }
   dict for {unit insts} $units {
     set sums {0 0 0}
     foreach inst $insts {
