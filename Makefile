@@ -6,7 +6,7 @@ CONFIG := signoff/tgm.toml
 
 .DELETE_ON_ERROR:
 
-.PHONY: test ci-signoff vectors-check bench lint early power-sources signoff signoff-rev11 clean
+.PHONY: test ci-signoff vectors-check bench lint early power-sources signoff signoff-rev11 signoff-rev12 clean
 
 test: vectors-check ci-signoff rev11-bench rev12-bench regs-model rev11-regs-model rev12-regs-model regs-model-cases place check-floorplan \
   check-floorplan-cases early
@@ -63,7 +63,7 @@ power-sources:
 # step that does not depend on it still runs.
 SIGNOFF_JOBS ?= 3
 RELEASE_KEYS = $(KEY_DIR)/release
-RELEASE_STEPPINGS = em flight em_rev11 flight_rev11
+RELEASE_STEPPINGS = em flight em_rev11 flight_rev11 em_rev12 flight_rev12
 EM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tgm/em
 FLIGHT_CONFIG := signoff/tgm_flight.toml
 
@@ -71,13 +71,19 @@ RELEASE_CONFIG_em = $(CONFIG)
 RELEASE_CONFIG_flight = $(FLIGHT_CONFIG)
 RELEASE_CONFIG_em_rev11 = $(REV11_CONFIG)
 RELEASE_CONFIG_flight_rev11 = $(REV11_FLIGHT_CONFIG)
+RELEASE_CONFIG_em_rev12 = $(REV12_CONFIG)
+RELEASE_CONFIG_flight_rev12 = $(REV12_FLIGHT_CONFIG)
 RELEASE_NAME_em = tgm
 RELEASE_NAME_flight = tgm-flight
 RELEASE_NAME_em_rev11 = tgm-rev11
 RELEASE_NAME_flight_rev11 = tgm-rev11-flight
+RELEASE_NAME_em_rev12 = tgm-rev12
+RELEASE_NAME_flight_rev12 = tgm-rev12-flight
 RELEASE_BEFORE_flight = em
 RELEASE_BEFORE_em_rev11 = flight
 RELEASE_BEFORE_flight_rev11 = em_rev11
+RELEASE_BEFORE_em_rev12 = flight_rev11
+RELEASE_BEFORE_flight_rev12 = em_rev12
 
 # What a sign-off run reads beyond the stepping: the committed sources,
 # bench, model, cases, constraints and configurations, and for revision 1.1
@@ -87,6 +93,10 @@ RELEASE_EXTRA_em_rev11 = $(REV11_WORK)/inputs.sha256 $(KEY_DIR)/flow/$(REV11_SYN
 RELEASE_EXTRA_flight_rev11 = $(RELEASE_EXTRA_em_rev11)
 RELEASE_AFTER_em_rev11 = $(REV11_WORK)/inputs.sha256 $(REV11_SYNTH_NETLIST)
 RELEASE_AFTER_flight_rev11 = $(RELEASE_AFTER_em_rev11)
+RELEASE_EXTRA_em_rev12 = $(REV12_WORK)/inputs.sha256 $(KEY_DIR)/flow/$(REV12_VARIANT)/synth.key eco/rev12.mk
+RELEASE_EXTRA_flight_rev12 = $(RELEASE_EXTRA_em_rev12)
+RELEASE_AFTER_em_rev12 = $(REV12_WORK)/inputs.sha256
+RELEASE_AFTER_flight_rev12 = $(RELEASE_AFTER_em_rev12)
 
 # Own checks of each stepping, and the ECO counts and flight SDC checks
 CHECK_KEY_INPUTS = scripts/checks.mk eco/eco.mk eco/rev11.mk eco/count_changes.tcl eco/check_flight_sdc.tcl \
@@ -96,6 +106,13 @@ release_checks_flight = $(MAKE) --no-print-directory -j1 -k checks eco-checks CH
 release_checks_em_rev11 = $(MAKE) --no-print-directory -j1 -k rev11-checks CHECK_VARIANT=em_rev11 REV11_STEPPING=em_rev11
 release_checks_flight_rev11 = $(MAKE) --no-print-directory -j1 -k rev11-checks eco-checks CHECK_VARIANT=flight_rev11 \
   REV11_STEPPING=flight_rev11 ECO_CHECK_START=em_rev11
+release_checks_em_rev12 = $(MAKE) --no-print-directory -j1 -k rev12-checks REV12_STEPPING=em_rev12
+release_checks_flight_rev12 = $(MAKE) --no-print-directory -j1 -k rev12-checks eco-checks CHECK_VARIANT=flight_rev12 \
+  REV12_STEPPING=flight_rev12 ECO_CHECK_START=em_rev12
+
+# Revision 1.2's hand-off is held to revision 1.1's abstract
+RELEASE_HANDOFF_AFTER_em_rev12 = em_rev11
+RELEASE_HANDOFF_AFTER_flight_rev12 = flight_rev11
 
 HANDOFF_KEY_INPUTS = scripts/handoff.mk $(call tracked,scripts/handoff constraints signoff)
 
@@ -111,6 +128,10 @@ release-passes: $(RELEASE_PASSES)
 # Revision 1.1 of both steppings, on the engineering model of release 1.0
 signoff-rev11:
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(filter %rev11.pass %rev11-flight.pass,$(RELEASE_PASSES))
+
+# Revision 1.2 of both steppings
+signoff-rev12:
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(filter %rev12.pass %rev12-flight.pass,$(RELEASE_PASSES))
 
 # Feed points
 $(RELEASE_KEYS)/power-sources.key: FORCE $(ECO_KEYS)/em.key
@@ -153,10 +174,11 @@ build/checks/$(1).pass: $(RELEASE_KEYS)/checks-$(1).key | $(ECO_RESULTS)/$(1)/6_
 	touch $$@
 
 $(RELEASE_KEYS)/handoff-$(1).key: FORCE $(ECO_KEYS)/$(1).key build/power/sources.pass
-	$$(call write_key,$(HANDOFF_KEY_INPUTS) $(ECO_KEYS)/$(1).key $(KEY_DIR)/tools.key,)
+	$$(call write_key,$(HANDOFF_KEY_INPUTS) $(ECO_KEYS)/$(1).key $(KEY_DIR)/tools.key \
+	  $(if $(RELEASE_HANDOFF_AFTER_$(1)),$(ECO_KEYS)/$(RELEASE_HANDOFF_AFTER_$(1)).key),)
 
 $(HANDOFF_DIR)/$(1).pass: $(RELEASE_KEYS)/handoff-$(1).key | $(ECO_RESULTS)/$(1)/6_final.odb \
-    build/signoff/$(RELEASE_NAME_$(1)).ran
+    build/signoff/$(RELEASE_NAME_$(1)).ran $(if $(RELEASE_HANDOFF_AFTER_$(1)),$(HANDOFF_DIR)/$(RELEASE_HANDOFF_AFTER_$(1)).pass)
 	rm -rf $$@ $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)
 	$$(MAKE) --no-print-directory -j1 -k handoff-stepping HANDOFF_STEPPING=$(1)
 	touch $$@

@@ -352,3 +352,84 @@ and in sign-off run 5, and ``regs-model`` and ``rev11-regs-model`` run in CI.
      - Folded into one loop when the patch was regenerated for the checks
        of V7 to V11.
      - both benches pass in ``make ci-signoff`` and ``make rev11-bench``
+
+Revision 1.2
+------------
+
+The plan for revision 1.2 (clock gates on idle register groups and a tree
+built for them, at the same clock, outline, pins and limits) was read
+against the requirements, the power record of revision 1.1 and the released
+RTL and flow before the RTL was written, which gave rows P1 to P6. The
+power record gives the reason for an RTL change after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan counted the groups without a load condition twice (once in
+       the record's 7 to 13 mW for all 236 groups, again as 1 to 1.5 mW).
+       Counted once, the 114 groups with an enable save 5.0 to 9.7 mW and
+       the two new enables 1.5 mW, so 29.0 mW was not supported before any
+       tree saving.
+     - serious
+     - Estimate rebuilt group by group, each counted once, and the target
+       set at 30.0 mW. The estimate is checked by a power report with the
+       workload's activity at placement and after the tree.
+     - power record of revision 1.2 (estimates and routed figure)
+   * - P2
+     - Larger leaf clusters break the kit's fanout limit of 8, which
+       sign-off holds on clock nets too, and the post-tree hook splits them
+       again. The leaf saving also overlapped the gating estimate.
+     - serious
+     - Clusters of eight kept, and only the leaf buffer changed, chosen by
+       tree trials on the tree's power, the clock-pin slew and the skew at
+       the port registers.
+     - tree trials in the power record of revision 1.2
+   * - P3
+     - The equivalence proof as planned cannot pass: ``read_word*`` and
+       ``macro_word`` load from free macro outputs on every edge in
+       revision 1.1 and only after a read in revision 1.2, so matched
+       registers differ in cycles with no read although the function is
+       unchanged.
+     - serious
+     - The proof reads those registers' gates as open, and property proofs
+       on the units show that each of them is read only in the cycle after
+       its gate was open.
+     - ``make rev12-equiv``, and ``make rev12-equiv-cases`` with a gate
+       enable that misses one load
+   * - P4
+     - The rule "enable is the group's load condition" gave the forwarding
+       words none. With ``newer_*`` and ``older_*`` behind one gate on the
+       write enable, a point whose read is suppressed after a gap takes an
+       ``older_*`` that missed the previous write.
+     - minor
+     - Every gate's enable contains every load of every flip-flop behind
+       it. The forwarding words have gates of their own on their own loads,
+       and every enable is stated in the specification's gate table.
+     - locked bench on the revision 1.2 RTL (``make rev12-bench``) and its
+       netlists (sign-off), and the equivalence proof
+   * - P5
+     - The tree settings sit in ``flow/config.mk`` and
+       ``flow/post_cts.tcl``, inputs of release 1.0's stages, so changing
+       them re-keys the base and rebuilds every released stepping.
+     - minor
+     - Revision 1.2 has its own flow configuration
+       (``eco/rev12_config.mk``) and variant, which take release 1.0's and
+       set only the tree's arguments. No file that a release 1.0 stage
+       reads was changed.
+     - sign-off run 6: databases of releases 1.0 and 1.1 against run 5
+   * - P6
+     - The read word registers start the accumulate loop and end the read
+       path from ``A_DOUT``, so a gate that moves their clock trades loop
+       slack against read-path slack and hold at ``B_DIN``.
+     - minor
+     - The loop, the read path, hold at ``B_DIN`` and the gate enables are
+       compared with revision 1.1 at placement and after the tree
+       (``make rev12-margins``) before routing.
+     - margins table in the power record of revision 1.2

@@ -1073,3 +1073,207 @@ net of ``irq_status`` and ``irq_enable[1]`` on the gated clock of
 ``irq_enable``, which makes chain 7 two flip-flops longer. Two new flip-flops
 in the ``clk_apb`` domain change no crossing, because every signal that they
 read is already in that domain.
+
+Revision 1.2
+------------
+
+Revision 1.2 has revision 1.1's function, interface and ``ID``
+(0x5447_4D02), and draws less power. It is an RTL change after the freeze,
+made because the power record of revision 1.1 (sign-off run 5, 39.08 mW on
+the sustained workload at the typical corner) puts two thirds of the power
+in clock distribution: 14.5 mW in flip-flop clock pins and 11.1 mW in the
+tree. Of that, 2,463 free-running flip-flops in 236 groups change on fewer
+than 10% of cycles and take 10.2 mW at their clock pins. The target is at
+most 30.0 mW on the same workload, for both steppings.
+
+Revision 1.2 puts a clock gate in front of each idle register group of eight
+flip-flops or more that has a load condition, or in front of several groups
+with the same one. Three kinds of register gain a load condition, because
+in revision 1.1 they take a value on every edge that is read only after a
+particular edge:
+
+* ``u_mapport.macro_word[m]`` is clocked only at the edge after a read of
+  map macro m. The planner and the merge read it only in the cycle after
+  that edge.
+* ``u_accum.read_word0/1`` of bank b is clocked only at the edge after a
+  read of that bank, which is when the macro's data are valid.
+* The accumulator's forwarding words are clocked on their own loads:
+  ``newer_word*`` with a write of the bank and ``older_word*`` at the edge
+  after one. A single gate for both on the write would lose a point whose
+  read is suppressed after a gap, because ``older_word*`` would miss the
+  write before.
+
+A gate's enable contains every load of every flip-flop behind it. Where it
+is wider than a register's own load (``sum_cell``, the request queue's head,
+the running counters), that register keeps its hold multiplexer. The
+enables come from flip-flops or a few gates after them, because a gate's
+clock arrives ahead of its flip-flops' by the tree below it, and the
+integrated cell's setup is checked on that early edge. Every gate is opened
+by ``scan_en``, so the eight chains shift through every gated flip-flop with
+every functional enable closed. The other registers keep their hold
+multiplexers, the data paths and the schedule are those of revision 1.1,
+and the macros are accessed exactly as before.
+
+The gates of revision 1.2 are listed below, with the duty of each enable on
+the workload (the share of ``clk_core`` cycles in which it is high). The
+duties come from the gate-level simulation of the workload on the revision
+1.2 netlist with its clock tree built (``make power-estimate`` on the flow's
+``4_cts.odb``, then ``scripts/power_analysis/gate_table.py``). Revision 1.1's
+gates are listed under Clock gates and are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 8 22 10
+
+   * - gate
+     - registers
+     - flip-flops
+     - enable
+     - duty
+   * - ``u_intake.g_entry[i].u_entry_gate``
+     - ``entry[i]``
+     - 42 each
+     - point accepted into entry i
+     - 0.095 each
+   * - ``u_intake.u_running_gate``
+     - ``running_points``, ``running_dropped``
+     - 32
+     - ``point_valid``
+     - 0.191
+   * - ``u_intake.u_frame_gate``
+     - ``frame_points``, ``frame_dropped``
+     - 32
+     - last point of a frame leaves
+     - < 0.001
+   * - ``u_accum.g_bank[b].u_read_gate``
+     - ``read_word0/1[b]``
+     - 64 each
+     - edge after a read of bank b
+     - 0.158, 0.160
+   * - ``u_accum.g_bank[b].u_newer_gate``
+     - ``newer_word0/1``
+     - 64 each
+     - write of bank b
+     - 0.103, 0.105
+   * - ``u_accum.g_bank[b].u_older_gate``
+     - ``older_word0/1``
+     - 64 each
+     - edge after a write of bank b
+     - 0.103, 0.105
+   * - ``u_window.u_gather_gate``
+     - ``gather_*``
+     - 111
+     - ``cell_valid``
+     - 0.152
+   * - ``u_window.u_ready_gate``
+     - ``ready_*``
+     - 111
+     - ``ready_load``
+     - 0.032
+   * - ``u_window.u_sum_gate``
+     - ``sum_*``
+     - 201
+     - ``term_valid``
+     - 0.158
+   * - ``u_window.u_patch_gate``
+     - ``patch_*``
+     - 201
+     - ``patch_load``
+     - 0.032
+   * - ``u_solver.u_tag_gate``
+     - ``tag_history[1:2]``
+     - 74
+     - solver runs at phase 0
+     - 0.032
+   * - ``u_solver.u_value_a_gate``, ``u_value_b_gate``, ``u_value_c_gate``
+     - ``value_a``, ``value_b``, ``value_c``
+     - 25 each
+     - solver runs at the capture slot of its operation
+     - 0.032 each
+   * - ``u_solver.u_p_gate``, ``u_q_gate``, ``u_r_gate``
+     - ``p_history``, ``q_history``, ``r_history``
+     - 68, 68, 64
+     - as above
+     - 0.032 each
+   * - ``u_solver.u_value_pn_gate``, ``u_value_qn_gate``
+     - ``value_pn``, ``value_qn``
+     - 34 each
+     - as above
+     - 0.032 each
+   * - ``u_solver.u_slope_b_gate``, ``u_slope_c_gate``
+     - ``slope_b``, ``slope_c``
+     - 21 each
+     - as above
+     - 0.032 each
+   * - ``u_solver.u_value_tilt_gate``, ``u_value_e_gate``
+     - ``value_tilt``, ``value_e``
+     - 32, 34
+     - as above
+     - 0.032 each
+   * - ``u_solver.u_result_gate``
+     - ``result_*`` but ``result_valid``
+     - 94
+     - a result is captured
+     - 0.032
+   * - ``u_solver.u_recip.u_square_gate``
+     - ``points_square``
+     - 21
+     - squared point count loaded
+     - 0.032
+   * - ``u_solver.u_recip.u_*.u_mantissa_gate``
+     - ``mantissa``, ``mantissa_is_power``, ``shift_amount``
+     - 23, 22
+     - normalised value ready
+     - 0.032 each
+   * - ``u_solver.u_recip.u_*.u_reciprocal_gate``
+     - ``reciprocal``
+     - 17 each
+     - last division step
+     - 0.032 each
+   * - ``u_merge.u_result_gate``
+     - ``prior_cell``, ``centre`` and the codes
+     - 42
+     - ``result_take``
+     - 0.032
+   * - ``u_merge.u_new_data_gate``
+     - ``new_data``
+     - 32
+     - ``stage[2]``
+     - 0.032
+   * - ``u_mapport.u_head_gate``, ``u_tail_gate``
+     - ``request[0]``, ``request[1]``
+     - 12 each
+     - queue head filled or moved, tail filled
+     - 0.040, 0.000
+   * - ``u_mapport.g_word[m].u_word_gate``
+     - ``macro_word[m]``
+     - 64 each
+     - edge after a read of map macro m
+     - 0.021, 0.031
+   * - ``u_mapport.g_store[i].u_store_gate``
+     - ``response_store[i]``
+     - 32 each
+     - response written into entry i
+     - 0.011 each
+   * - ``u_mapport.u_output_gate``
+     - ``map_rsp_data``
+     - 32
+     - ``output_load``
+     - 0.032
+   * - ``u_mapport.u_swap_gate``
+     - ``finished``, ``map_seq``, ``map_valid``
+     - 18
+     - map swap
+     - < 0.001
+
+The flip-flop counts are those of the synthesised netlist, where bits that
+never change have been removed. The change is a patch
+(``eco/rev_1_2_rtl.patch``) applied to a copy of revision 1.1's patched
+sources, and revision 1.2 is a new implementation from synthesis, with the
+floorplan, pins, macro placement, grid and scan of release 1.0 and a clock
+tree of its own. Its leaf clusters keep eight sinks each, the kit's fanout
+limit, and are driven by ``sg13g2_buf_4``. The tree trials that chose it are
+in the revision 1.2 power record. The function is held by the locked bench
+on the patched RTL and its netlists, the register-side model comparison, and
+an equivalence proof of the patched RTL, with every gate read as a load
+enable, against revision 1.1's.

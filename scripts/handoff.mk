@@ -1,5 +1,5 @@
 # Hand-off views of each stepping for chip integration, and their read-back checks
-HANDOFF_STEPPINGS ?= em flight em_rev11 flight_rev11
+HANDOFF_STEPPINGS ?= em flight em_rev11 flight_rev11 em_rev12 flight_rev12
 HANDOFF_VARIANT_em ?= em
 HANDOFF_VARIANT_flight ?= flight
 HANDOFF_CONFIG_em ?= signoff/tgm.toml
@@ -8,6 +8,15 @@ HANDOFF_VARIANT_em_rev11 ?= em_rev11
 HANDOFF_VARIANT_flight_rev11 ?= flight_rev11
 HANDOFF_CONFIG_em_rev11 ?= signoff/tgm_rev11.toml
 HANDOFF_CONFIG_flight_rev11 ?= signoff/tgm_rev11_flight.toml
+HANDOFF_VARIANT_em_rev12 ?= em_rev12
+HANDOFF_VARIANT_flight_rev12 ?= flight_rev12
+HANDOFF_CONFIG_em_rev12 ?= signoff/tgm_rev12.toml
+HANDOFF_CONFIG_flight_rev12 ?= signoff/tgm_rev12_flight.toml
+
+# Revision 1.2 must drop into the chip in place of revision 1.1, so its
+# abstract must have the same outline and pins.
+HANDOFF_SAME_AS_em_rev12 = em_rev11
+HANDOFF_SAME_AS_flight_rev12 = flight_rev11
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/tgm
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_THREADS ?= 2
@@ -39,7 +48,7 @@ HANDOFF_STA = sta -exit -no_splash -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: handoff handoff-check handoff-check-cases handoff-stepping handoff-stepping-check \
-  handoff-stepping-cases
+  handoff-stepping-cases handoff-abstract-match-cases
 
 # Each stepping's views are keyed on its database and the scripts (see the
 # release steps in the Makefile). A stepping whose check fails keeps its
@@ -58,6 +67,7 @@ HANDOFF_CASE_STEPPING ?= $(firstword $(HANDOFF_STEPPINGS))
 
 handoff-check-cases: handoff
 	@$(MAKE) --no-print-directory -j1 handoff-stepping-cases HANDOFF_STEPPING=$(HANDOFF_CASE_STEPPING)
+	@$(MAKE) --no-print-directory -j1 handoff-abstract-match-cases HANDOFF_STEPPING=em_rev12
 
 ifdef HANDOFF_STEPPING
 
@@ -79,7 +89,9 @@ STEPPING_VIEWS = $(STEPPING_DIR)/tgm.gds $(STEPPING_DIR)/tgm.lef $(STEPPING_DIR)
   $(STEPPING_DIR)/tgm_pwr.v $(STEPPING_SPEFS) $(STEPPING_LIBS) $(STEPPING_SDCS)
 STEPPING_CHECKS = $(STEPPING_WORK)/abstract.pass $(STEPPING_WORK)/power_netlist.pass \
   $(foreach corner,$(HANDOFF_CORNERS),$(STEPPING_WORK)/model_$(corner).pass) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(STEPPING_WORK)/sdc_$(mode)_$(corner).pass))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(STEPPING_WORK)/sdc_$(mode)_$(corner).pass)) \
+  $(if $(STEPPING_SAME_AS),$(STEPPING_WORK)/abstract_match.pass)
+STEPPING_SAME_AS = $(HANDOFF_SAME_AS_$(HANDOFF_STEPPING))
 
 handoff-stepping: $(STEPPING_DIR)/README.txt
 
@@ -190,6 +202,11 @@ $(STEPPING_DIR)/README.txt: $(STEPPING_VIEWS) $(STEPPING_CHECKS)
 	@echo "Hand-off views of the stepping $(HANDOFF_STEPPING) are in $(STEPPING_DIR)"
 
 # Read-back checks
+$(STEPPING_WORK)/abstract_match.pass: $(STEPPING_DIR)/tgm.lef scripts/handoff/compare_abstracts.py
+	@$(call handoff_check,ABSTRACT_MATCH,$(STEPPING_WORK)/abstract_match.log, \
+	  $(PYTHON) scripts/handoff/compare_abstracts.py $(HANDOFF_DIR)/$(STEPPING_SAME_AS)/tgm.lef $(STEPPING_DIR)/tgm.lef)
+	@grep -a '^ABSTRACT_MATCH' $(STEPPING_WORK)/abstract_match.log | sed 's|$$| (against $(STEPPING_SAME_AS))|' > $@
+
 $(STEPPING_WORK)/abstract.pass: $(STEPPING_DIR)/tgm.lef $(STEPPING_DIR)/tgm.gds $(STEPPING_ODB) \
     scripts/handoff/check_abstract.tcl scripts/handoff/gds_outline.py
 	@$(call handoff_check,ABSTRACT,$(STEPPING_WORK)/abstract.log, \
@@ -257,6 +274,15 @@ fi; \
 grep -am1 '^$(1) FAIL' $(STEPPING_WORK)/cases/$(2).log || { echo "$(1) gave no verdict on the case $(2)"; exit 1; }; \
 grep -qaE '$(strip $(4))' $(STEPPING_WORK)/cases/$(2).log || { echo "$(1) rejected the case $(2) for another reason"; exit 1; }
 endef
+
+# A pin of revision 1.2's abstract moved by 3.78 um
+handoff-abstract-match-cases: $(STEPPING_WORK)/abstract_match.pass
+	@mkdir -p $(STEPPING_WORK)/cases && sed -f tests/cases/handoff_abstract_match_pin_moved.sed \
+	  $(STEPPING_DIR)/tgm.lef > $(STEPPING_WORK)/cases/tgm_pin_moved.lef
+	@$(call handoff_case,ABSTRACT_MATCH,handoff_abstract_match_pin_moved, \
+	  $(PYTHON) scripts/handoff/compare_abstracts.py $(HANDOFF_DIR)/$(STEPPING_SAME_AS)/tgm.lef \
+	    $(STEPPING_WORK)/cases/tgm_pin_moved.lef, \
+	  ^ABSTRACT_MATCH: apb_irq: direction, use or shapes differ)
 
 handoff-stepping-cases: $(STEPPING_WORK)/abstract.pass $(STEPPING_WORK)/power_netlist.pass \
     $(STEPPING_WORK)/model_fast_1p32V_m40C.pass \

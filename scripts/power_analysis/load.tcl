@@ -24,7 +24,20 @@ proc load_block { check corner files } {
     read_liberty $library
   }
   read_db $::env(ANALYSIS_ODB)
-  set ::clock_tree_built 1
+
+  # Before the tree is built the clocks stay ideal, since a propagated clock
+  # would drive every gate's flip-flops from one cell with a slew of
+  # nanoseconds.
+  set tree_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match clkbuf_* [$inst getName]] } {
+      incr tree_cells
+    }
+  }
+  set ::clock_tree_built [expr { $tree_cells > 0 }]
+  if { !$::clock_tree_built } {
+    puts "clocks: no clock tree in $::env(ANALYSIS_ODB), so the clocks are ideal"
+  }
   read_sdc $::env(ANALYSIS_SDC)
   if { $estimate } {
     # The flow's fitted wire model, at the typical corner's scale of 1
