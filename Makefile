@@ -8,7 +8,8 @@ CONFIG := signoff/tgm.toml
 
 .PHONY: test ci-signoff vectors-check bench lint early power-sources signoff signoff-rev11 signoff-rev12 clean
 
-test: vectors-check ci-signoff rev11-bench rev12-bench regs-model rev11-regs-model rev12-regs-model regs-model-cases place check-floorplan \
+test: vectors-check ci-signoff rev11-bench rev12-bench regs-model rev11-regs-model rev12-regs-model regs-model-cases rev12-equiv \
+  rev12-equiv-cases place check-floorplan \
   check-floorplan-cases early
 
 # Reference model and scenario files
@@ -32,6 +33,7 @@ include scripts/handoff.mk
 include eco/eco.mk
 include eco/rev11.mk
 include eco/rev12.mk
+include scripts/equiv.mk
 include tests/regs_model.mk
 include scripts/power_analysis.mk
 
