@@ -60,8 +60,11 @@ rev12-cts: rev12-src
 
 rev12-flow: $(REV12_RESULTS)/6_final.gds
 
+# In the sub-make this result is the flow's own final stage.
+ifneq ($(FLOW_VARIANT),$(REV12_VARIANT))
 $(REV12_RESULTS)/6_final.gds: FORCE $(REV12_WORK)/design.json
 	$(rev12_flow) finish
+endif
 
 # Closure rounds on the sign-off extraction, as for em
 em-rev12: $(ECO_RESULTS)/em_rev12/6_final.odb
