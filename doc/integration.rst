@@ -101,12 +101,28 @@ and chain description (``scan_chains.txt`` in the revision's results). The
 hand-off views of revision 1.1 are in ``build/handoff/em_rev11/`` and
 ``build/handoff/flight_rev11/``.
 
+Revision 1.2
+------------
+
+Revision 1.2 has revision 1.1's function, registers and ``ID`` and draws
+less power: clock gates hold the idle register groups, and the clock tree is
+built again for them. It is a new implementation from synthesis with the
+floorplan, pins, macro placement, power grid and scan of release 1.0, so its
+abstract has the outline and pins of revision 1.1's (the hand-off compares
+the two), and the chip can take either without a change to its floorplan or
+grid. Its netlist, layout, parasitics, timing models and scan chains are its
+own, so a chip-level scan pattern set must be generated from its netlist and
+chain description. The engineering model is ``em_rev12`` and the flight
+stepping ``flight_rev12``, the unchanged flight ECO on it. The hand-off views
+are in ``build/handoff/em_rev12/`` and ``build/handoff/flight_rev12/``.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each stepping into
-``build/handoff/em/``, ``build/handoff/flight/``, ``build/handoff/em_rev11/``
-and ``build/handoff/flight_rev11/``. Each folder holds the
+``build/handoff/em/``, ``build/handoff/flight/``, ``build/handoff/em_rev11/``,
+``build/handoff/flight_rev11/``, ``build/handoff/em_rev12/`` and
+``build/handoff/flight_rev12/``. Each folder holds the
 files below and a ``README.txt`` that names the commit, the routed database
 and the sign-off configuration it was made from, with the results of the
 read-back checks.

@@ -70,12 +70,16 @@ endif
 em-rev12: $(ECO_RESULTS)/em_rev12/6_final.odb
 
 $(ECO_KEYS)/em_rev12.key: FORCE $(REV12_RESULTS)/6_final.gds
-	$(call write_key,$(ECO_KEY_INPUTS) $(KEY_DIR)/flow/$(REV12_VARIANT)/finish.key,)
+	$(call write_key,$(ECO_KEY_INPUTS) eco/rev12.mk $(KEY_DIR)/flow/$(REV12_VARIANT)/finish.key,)
 
+# A third round, because the second one's routing left u_map_1/A_DIN[56] at
+# 0.78 ns against the pin's 0.595 ns on its own extraction.
 $(ECO_RESULTS)/em_rev12/6_final.odb: $(ECO_KEYS)/em_rev12.key
 	$(MAKE) --no-print-directory -j1 eco-round ECO_START=$(REV12_VARIANT) ECO_TARGET=em_rev12_1 ECO_SDC=$(EM_SDC) \
 	  ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.05
-	$(MAKE) --no-print-directory -j1 eco-round ECO_START=em_rev12_1 ECO_TARGET=em_rev12 ECO_SDC=$(EM_SDC) \
+	$(MAKE) --no-print-directory -j1 eco-round ECO_START=em_rev12_1 ECO_TARGET=em_rev12_2 ECO_SDC=$(EM_SDC) \
+	  ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.0
+	$(MAKE) --no-print-directory -j1 eco-round ECO_START=em_rev12_2 ECO_TARGET=em_rev12 ECO_SDC=$(EM_SDC) \
 	  ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.0
 
 # Flight stepping: the unchanged flight ECO on em 1.2, held to 3% against it
