@@ -50,6 +50,7 @@ rev12_flow = $(MAKE) --no-print-directory -j1 FLOW_VARIANT=$(REV12_VARIANT) FLOW
 
 ifeq ($(FLOW_VARIANT),$(REV12_VARIANT))
   FLOW_STAGE_INPUTS_synth += eco/rev12_config.mk
+  FLOW_STAGE_INPUTS_cts += eco/rev12_post_cts.tcl
 endif
 
 rev12-place: rev12-src

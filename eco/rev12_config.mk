@@ -11,3 +11,6 @@ export CTS_LEAF_BUFFER ?= sg13g2_buf_4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -buf_list $(CTS_BUF_LIST) -sink_clustering_buffer $(CTS_LEAF_BUFFER) $(CTS_TRIAL_ARGS)
+
+# SRAM clock nets at full drive after the tree (see the hook)
+export POST_CTS_TCL = $(PROJECT_ROOT)/eco/rev12_post_cts.tcl

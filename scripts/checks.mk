@@ -130,3 +130,11 @@ check-scan-cases:
 	  SCAN_THREADS=$(CHECK_THREADS) tclsh scripts/scan_shift.tcl $(SCAN_DESIGN) \
 	    $(CHECKS_WORK)/cases/scan_length_off_by_one.txt $(CHECKS_WORK)/cases/scan, \
 	  ^SCAN FAIL chain 3 )
+	@case "$(SCAN_DESIGN)" in *.v) ;; *) echo "SCAN case scan_gate_test_pin_low needs a final netlist"; exit 1;; esac; \
+	  sed -f tests/cases/scan_gate_test_pin_low.sed $(SCAN_DESIGN) > $(CHECKS_WORK)/cases/scan_gate_test_pin_low.v; \
+	  ! cmp -s $(SCAN_DESIGN) $(CHECKS_WORK)/cases/scan_gate_test_pin_low.v || \
+	  { echo "SCAN case scan_gate_test_pin_low changed nothing"; exit 1; }
+	@$(call check_case,SCAN,scan_gate_test_pin_low, \
+	  SCAN_THREADS=$(CHECK_THREADS) tclsh scripts/scan_shift.tcl $(CHECKS_WORK)/cases/scan_gate_test_pin_low.v \
+	    $(SCAN_CHAINS) $(CHECKS_WORK)/cases/scan_sce, \
+	  ^SCAN FAIL chain [0-9] )
