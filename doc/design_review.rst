@@ -389,7 +389,10 @@ power record gives the reason for an RTL change after the freeze.
      - serious
      - Clusters of eight kept, and only the leaf buffer changed, chosen by
        tree trials on the tree's power, the clock-pin slew and the skew at
-       the port registers.
+       the port registers. The first routed engineering model then failed
+       the 150 ps clock-pin slew at the typical corner on four flip-flops
+       (168 ps) that shared a ``sg13g2_buf_4`` leaf with an SRAM clock pin,
+       so the drivers of the SRAM clock nets are ``sg13g2_buf_8``.
      - tree trials in the power record of revision 1.2
    * - P3
      - The equivalence proof as planned cannot pass: ``read_word*`` and

@@ -1272,7 +1272,9 @@ never change have been removed. The change is a patch
 sources, and revision 1.2 is a new implementation from synthesis, with the
 floorplan, pins, macro placement, grid and scan of release 1.0 and a clock
 tree of its own. Its leaf clusters keep eight sinks each, the kit's fanout
-limit, and are driven by ``sg13g2_buf_4``. The tree trials that chose it are
+limit, and are driven by ``sg13g2_buf_4``, except that a tree net which
+carries an SRAM clock pin is driven by ``sg13g2_buf_8`` as in release 1.0
+(``eco/rev12_post_cts.tcl``). The tree trials that chose the leaf buffer are
 in the revision 1.2 power record. The function is held by the locked bench
 on the patched RTL and its netlists, the register-side model comparison, and
 an equivalence proof of the patched RTL, with every gate read as a load

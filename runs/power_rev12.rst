@@ -105,6 +105,23 @@ bar at the typical corner leaves no room. A trial with ``-balance_levels``
 was the same tree, since the tree builder no longer uses that option. The
 leaf buffer is ``CTS_LEAF_BUFFER`` in ``eco/rev12_config.mk``.
 
+The placement estimate of the clock-pin slew did not settle the sign-off
+bar. The first routed engineering model (before the fix below, closed in
+three rounds) passed every check but ``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+        fail slew/func/typ_1p20V_25C: 167.74 ps (at most 150), u_window/window_inside[4]$_DFFE_PN0P_/CLK; 4 of 4668 pins over
+
+The four flip-flops share the leaf ``clkbuf_leaf_4_clk_core_regs``, a
+``sg13g2_buf_4`` on which the post-tree steps had hung the ``B_CLK`` pin of
+``u_acc_b0_w1``. Every register clock pin over 120 ps sat on such a net or
+on one with an ``A_CLK`` pin. The revision's own post-tree hook
+(``eco/rev12_post_cts.tcl``) runs release 1.0's and then makes the driver of
+every tree net with an SRAM clock pin ``sg13g2_buf_8``, which on this
+placement resized three leaves.
+
 Margins before routing
 ----------------------
 

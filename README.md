@@ -30,7 +30,14 @@ Revision 1.1 adds the configuration-taken interrupt and reads 0x5447_4D02
 from `ID`. It is a functional ECO on the routed `em` of release 1.0
 (`em_rev11`), and its flight stepping (`flight_rev11`) is the same flight ECO
 on that. The release 1.0 RTL stays frozen, and revision 1.1 is a patch in
-`eco/` applied to a copy of it.
+`eco/` applied to a copy of it. Revision 1.2 has revision 1.1's function,
+interface and `ID` and recovers power in the clock: 44 more clock gates on
+the idle register groups (a patch on revision 1.1's copy, block
+specification, Revision 1.2) and a new implementation from synthesis with
+release 1.0's floorplan, pins, macros, grid and scan and a clock tree of its
+own (`em_rev12`, and `flight_rev12`, the same flight ECO on it). Its target
+is at most 30.0 mW on the sustained workload, against 39.08 mW for revision
+1.1.
 
 **Release 1.0 and release 1.1 are signed off**, from sign-off run 5
 (`runs/signoff_run_5.rst`) at commit 113ff7a: one `make signoff` from an
@@ -93,11 +100,13 @@ Nothing is pending in `signoff/pending`. These misses and limits stand:
   such a merge still passes. A monitor bound to the map macros was refused
   by the sign-off command as reaching inside the design (design review R7).
 - The register-side comparison with the reference model (`make
-  regs-model`) runs one seed, compares neither `STATUS[1:0]` nor
-  `apb_pready`, and takes the edges of a transfer's take and of the status
-  image's arrival from two signals inside `u_regs`. In release 1.0 only two
-  maps raise `apb_irq`, so a one-edge lag of the interrupt would be seen
-  around those two only.
+  regs-model`, `rev11-regs-model`, `rev12-regs-model`) runs three seeds and
+  compares `STATUS[1:0]` and `apb_pready` at every `clk_apb` edge, but where
+  the interface description leaves a synchronizer edge free it accepts
+  either outcome (about 4,000 edges a seed), and it takes the edges of a
+  transfer's take and of the status image's arrival from signals inside
+  `u_regs`. In release 1.0 only two maps raise `apb_irq`, so a one-edge lag
+  of the interrupt would be seen around those two only.
 - The core-reset window checks (design review V8, V9) rest on a stated
   freedom of one edge for a fall less than 2 ns before the first
   `clk_apb` edge, which the bench derives from the description's aperture
@@ -106,9 +115,23 @@ Nothing is pending in `signoff/pending`. These misses and limits stand:
 - 2,998 decap cells (about 100 pF, an estimate) sit where the static drop
   is highest, in the logic between the banks, and none in the bank channels
   or at the SRAM supply pins (block specification, Decoupling).
-- The power record (`runs/power_analysis.rst`) leaves glitch power out, and
-  the map macros took 157 fewer prior reads than it expects, which that
-  run does not explain.
+- The power records (`runs/power_analysis.rst`, `runs/power_rev12.rst`)
+  leave glitch power out.
+- Revision 1.2: one control mutant of 20 survives on its RTL (revision 1.1:
+  none), a lost reset of `u_window.cell_valid`. The register takes
+  `sweep_read_data_valid`, which is reset, at every edge while the reset is
+  held, so no test through the ports can see it, and the mutant proof did
+  not settle it in its time. The locked bench cannot change, and no other
+  bench of ours reaches a start with the clock stopped in reset.
+- Revision 1.2's equivalence proof (`make rev12-equiv`) holds `scan_en` at
+  0, and its accumulator unit proof assumes two facts of the units around
+  it (no point while the grid is cleared after reset, no sweep read in a
+  point's cycle or the next) without proving them. Shift is covered by the
+  scan shift simulation instead.
+- Revision 1.2 gives up timing margin for its gates: the accumulate loop
+  keeps +0.24 ns at the slow corner on the sign-off extraction of the
+  development build (revision 1.1: +1.05 ns), bounded by a branch into a
+  forwarding word whose gated clock arrives 0.48 ns early.
 
 ## Run records
 
@@ -117,6 +140,7 @@ Nothing is pending in `signoff/pending`. These misses and limits stand:
 | `runs/runs.rst` | the table of runs: stage reached, slack, overflow, DRC, area |
 | `runs/signoff_run_5.rst` | the sign-off of releases 1.0 and 1.1 from one `make signoff`, and the reuse of a kept build folder |
 | `runs/power_analysis.rst` | power of `em_rev11` on the sustained workload, by unit, class, phase, clock gating, clock tree, sizing and SRAM access, with ranked recoveries |
+| `runs/power_rev12.rst` | revision 1.2: power estimates before routing, leaf buffer trials, margins, and the routed power beside revision 1.1's |
 | `runs/eco_rev11.rst` | the revision 1.1 ECO |
 | `runs/signoff_run_4.rst`, `runs/signoff_run_3.rst`, `runs/signoff_run_1.rst` | earlier sign-off runs |
 | `runs/eco_flight_dev.rst`, `runs/handoff_dev.rst` | the flight ECO and the hand-off views as they were developed |
@@ -143,7 +167,7 @@ um2 of cells and 902,805 um2 of macros at 54% and 1.6 to 1, the core is
 | `tests/cases/` | scenario vectors from the model, and the bad inputs of the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes, base and flight |
 | `flow/` | ORFS configuration and the team's hooks |
-| `eco/` | ECO rounds on the routed database (closure, flight stepping, revision 1.1 edit), the change count, and the revision 1.1 patches of the RTL, model and bench |
+| `eco/` | ECO rounds on the routed database (closure, flight stepping, revision 1.1 edit), the change count, the revision 1.1 patches of the RTL, model and bench, and revision 1.2's RTL patch, flow configuration and post-tree hook |
 | `scripts/` | own checks, measurement scripts and the hand-off views |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -160,7 +184,7 @@ with its Python module (`$PYTHON_EXE`), Python 3.11 and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: scenario files against the model, sign-off of lock, design, bench and mutants for release 1.0 and revision 1.1, the register side of both against the reference model, the flow through global placement, the floorplan check and its bad inputs, early sign-off on the placed database |
+| `make test` | the CI set: scenario files against the model, sign-off of lock, design, bench, coverage and mutants for release 1.0 and revisions 1.1 and 1.2, the register side of all three against the reference model and its planted faults, the revision 1.2 equivalence proof and its planted faults, the flow through global placement, the floorplan check and its bad inputs, early sign-off on the placed database |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make regs-model`, `make rev11-regs-model`, `make regs-model-cases` | the register side of release 1.0 and revision 1.1 against the reference model at every `clk_apb` edge, and the planted model fault that it must reject |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
@@ -172,12 +196,17 @@ with its Python module (`$PYTHON_EXE`), Python 3.11 and the IHP SG13G2 kit in
 | `make rev11-synth` | synthesis of the revision 1.1 RTL, which its ECO netlist is proved against |
 | `make em-rev11`, `make flight-rev11` | the revision 1.1 ECO on `em`, and the flight ECO on that with its change count and flight SDC check |
 | `make rev11-checks REV11_STEPPING=em_rev11` | the own checks on a revision 1.1 stepping, and its change count against `em` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of all four steppings in `build/handoff/`, read back and compared |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of all six steppings in `build/handoff/`, read back and compared, and revision 1.2's abstract against revision 1.1's |
 | `make handoff-check-cases`, `make check-eco-cases` | the bad inputs of the hand-off and ECO checks, on a built stepping |
 | `make layout-picture FLOW_VARIANT=em` | the layout picture and a bank-channel view |
 | `make power-analysis`, `make power-phases` | power of `em_rev11` by unit, class, clock gating, clock tree, sizing and SRAM access, and by phase of the frame (`runs/power_analysis.rst`) |
 | `make signoff-rev11` | revision 1.1 of both steppings on `em`, with their sign-off runs (`--record`), own checks and hand-off views |
-| `make signoff` | everything from the RTL: the four steppings, their sign-off runs (`--record`), own checks and hand-off views |
+| `make rev12-src`, `make rev12-bench`, `make rev12-regs-model` | the revision 1.2 copy in `build/rev12/`, its bench, coverage and mutants, and its register side against the model |
+| `make rev12-equiv`, `make rev12-equiv-cases` | revision 1.2 proved equal to revision 1.1 with every clock gate read as a load enable, unit proofs of the words that gain a load, and two planted faults |
+| `make rev12-flow`, `make em-rev12`, `make flight-rev12`, `make rev12-checks REV12_STEPPING=em_rev12` | the revision 1.2 flow from synthesis, its closure rounds and flight ECO, and its own checks |
+| `make rev12-margins`, `make power-estimate`, `make rev12-tree-trial TRIAL_LEAF=...` | loop, read-path, write-data hold and gate-enable slack, and power on the workload, of a placed or clock-tree database; a tree trial with another leaf buffer |
+| `make signoff-rev12` | revision 1.2 of both steppings with their sign-off runs, own checks and hand-off views |
+| `make signoff` | everything from the RTL: the six steppings, their sign-off runs (`--record`), own checks and hand-off views |
 
 Every stage of `make signoff` is keyed on the content of its inputs (hashes
 in `build/keys/`), not on file dates. A build folder kept from an earlier
