@@ -177,3 +177,610 @@ extraction spend only on hold and slew repair. On that extraction the loop
 branch from ``select_newer`` to ``g_bank[1].newer_word1[31]`` bounds the
 block at +0.23 ns: its capture clock, behind ``u_newer_gate``, arrives
 0.48 ns before its launch clock.
+
+Routed engineering model
+------------------------
+
+The routed figures below come from the development build of ``em_rev12``
+at commit fc61839, closed in three rounds on the sign-off extraction and
+run through ``signoff run signoff/tgm_rev12.toml`` (without ``--record``).
+That database predates the SRAM clock drivers of the post-tree hook, which
+resize three leaf buffers. Its sign-off power is 24.90 mW at the typical
+corner, against 39.08 mW for revision 1.1 in sign-off run 5 and the target
+of 30.0 mW. The goal check passed, and every check but ``clocks`` (above).
+Sign-off run 6 gives the figure of the released database.
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   power_mw 24.89557101343063
+   sequential_power_mw 8.921623099764242  clock_power_mw 5.142025998190667
+   combinational_power_mw 4.843652715160034  macro_power_mw 5.988269200315699
+
+``make power-analysis`` with ``POWER_ANALYSIS_STEPPING=em_rev12`` and that
+build's sign-off folder gives the tables below, beside those of revision
+1.1 (``runs/power_analysis.rst``, sign-off run 5). Its instance sum is
+24.858 mW, 0.15% under the sign-off figure.
+
+Power by unit
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - revision 1.1, mW
+     - revision 1.2, mW
+     - change, mW
+   * - u_intake
+     - 1.415
+     - 0.888
+     - -0.527
+   * - u_accum
+     - 8.549
+     - 7.139
+     - -1.410
+   * - u_window
+     - 4.619
+     - 2.466
+     - -2.153
+   * - u_solver
+     - 10.233
+     - 7.680
+     - -2.553
+   * - u_merge
+     - 0.391
+     - 0.082
+     - -0.309
+   * - u_mapport
+     - 2.419
+     - 1.104
+     - -1.315
+   * - u_regs
+     - 0.353
+     - 0.354
+     - +0.001
+   * - clock tree
+     - 11.077
+     - 5.142
+     - -5.935
+   * - decap, fill and antenna cells
+     - 0.002
+     - 0.002
+     - +0.000
+   * - total
+     - 39.059
+     - 24.858
+     - -14.201
+
+Power by class
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells, 1.1
+     - mW, 1.1
+     - cells, 1.2
+     - mW, 1.2
+   * - clock buffers and clock nets
+     - 1139
+     - 11.053
+     - 1459
+     - 5.022
+   * - clock gates
+     - 15
+     - 0.024
+     - 59
+     - 0.120
+   * - flip-flops
+     - 4664
+     - 17.112
+     - 4668
+     - 8.890
+   * - flip-flops, clock pin
+     - -
+     - 14.543
+     - -
+     - 5.728
+   * - flip-flops, data
+     - -
+     - 2.569
+     - -
+     - 3.162
+   * - combinational logic
+     - 23613
+     - 3.385
+     - 20516
+     - 3.263
+   * - repair buffers
+     - 3724
+     - 1.381
+     - 3349
+     - 1.273
+   * - hold buffers
+     - 702
+     - 0.116
+     - 1318
+     - 0.303
+   * - SRAM macros
+     - 6
+     - 5.984
+     - 6
+     - 5.984
+   * - decap cells
+     - 2998
+     - 0.002
+     - 2962
+     - 0.002
+   * - tie cells
+     - 4318
+     - 0.000
+     - 4319
+     - 0.000
+   * - fill and antenna cells
+     - 102851
+     - 0.000
+     - 102395
+     - 0.000
+
+Clock gating by unit
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - gated, 1.1
+     - gated, 1.2
+     - clock pins 1.1, mW
+     - clock pins 1.2, mW
+   * - u_intake
+     - 256
+     - 0
+     - 148
+     - 1.092
+     - 0.513
+   * - u_accum
+     - 614
+     - 0
+     - 384
+     - 2.515
+     - 1.157
+   * - u_window
+     - 1490
+     - 555
+     - 1179
+     - 3.810
+     - 1.557
+   * - u_solver
+     - 1458
+     - 603
+     - 1322
+     - 5.021
+     - 2.006
+   * - u_merge
+     - 87
+     - 0
+     - 74
+     - 0.359
+     - 0.066
+   * - u_mapport
+     - 326
+     - 0
+     - 298
+     - 1.473
+     - 0.157
+   * - u_regs
+     - 433
+     - 341
+     - 341
+     - 0.254
+     - 0.253
+   * - top
+     - 4
+     - 0
+     - 0
+     - 0.019
+     - 0.019
+
+The flip-flops' clock pins fall from 14.54 to 5.73 mW and the tree from
+11.05 to 5.02 mW, 14.85 mW together, against a total saving of 14.20 mW
+(39.06 to 24.86 mW). The data side of the flip-flops rises by 0.59 mW,
+since the gated groups lost their hold multiplexers and the muxes' inputs
+now reach the flip-flops' D pins, the hold buffers by 0.19 mW (1,318
+against 702), and the 59 gates draw 0.12 mW. The plan (block specification,
+Revision 1.2) put revision 1.2 between 26 and 31 mW, and the routed result
+lies 1.1 mW below that. The plan priced the tree's saving from the leaf
+buffer alone (1 to 2 mW), while the tree fell by 6.0 mW, because the gated
+subtrees toggle only when their gate opens.
+
+Power by phase
+~~~~~~~~~~~~~~
+
+``make power-phases`` on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - revision 1.1, mW
+     - revision 1.2, mW
+   * - intake
+     - 17,999
+     - 46.20
+     - 32.42
+   * - sweep
+     - 76,368
+     - 37.59
+     - 23.14
+   * - merge
+     - 719
+     - 47.35
+     - 33.52
+   * - idle
+     - 1,895
+     - 35.11
+     - 20.06
+   * - whole run
+     - 96,981
+     - 39.06
+     - 24.86
+
+Idle falls most (35.1 to 20.1 mW): the gated groups stop with the frame,
+and what is left is the ungated tree, the free-running flip-flops and the
+macros' clocks. By class in the whole run, the phase script gives
+sequential 8.89, combinational 4.84, clock 5.14 and macros 5.98 mW.
+
+Clock tree by level and master
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the same ``make power-analysis`` run. Level 1 is driven by the port.
+The leaves of ``clk_core`` are the ``sg13g2_buf_4`` rows, and the gates
+(``sg13g2_slgcp_1``) sit at the level where the tree reaches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level
+     - master
+     - cells
+     - power, mW
+   * - clk_apb
+     - 1
+     - sg13g2_buf_8
+     - 2
+     - 0.011
+   * - clk_apb
+     - 2
+     - sg13g2_buf_8
+     - 3
+     - 0.017
+   * - clk_apb
+     - 3
+     - sg13g2_buf_8
+     - 5
+     - 0.016
+   * - clk_apb
+     - 3
+     - sg13g2_slgcp_1
+     - 2
+     - 0.002
+   * - clk_apb
+     - 4
+     - sg13g2_buf_8
+     - 17
+     - 0.004
+   * - clk_apb
+     - 4
+     - sg13g2_slgcp_1
+     - 6
+     - 0.005
+   * - clk_apb
+     - 5
+     - sg13g2_buf_8
+     - 33
+     - 0.006
+   * - clk_apb
+     - 5
+     - sg13g2_inv_1
+     - 7
+     - 0.000
+   * - clk_apb
+     - 6
+     - sg13g2_buf_8
+     - 2
+     - 0.021
+   * - clk_apb
+     - 6
+     - sg13g2_inv_1
+     - 12
+     - 0.000
+   * - clk_apb
+     - 7
+     - sg13g2_buf_8
+     - 16
+     - 0.088
+   * - clk_apb
+     - 8
+     - sg13g2_inv_1
+     - 14
+     - 0.002
+   * - clk_core
+     - 1
+     - sg13g2_buf_8
+     - 2
+     - 0.031
+   * - clk_core
+     - 2
+     - sg13g2_buf_8
+     - 3
+     - 0.072
+   * - clk_core
+     - 3
+     - sg13g2_buf_4
+     - 4
+     - 0.051
+   * - clk_core
+     - 3
+     - sg13g2_buf_8
+     - 3
+     - 0.069
+   * - clk_core
+     - 3
+     - sg13g2_inv_1
+     - 1
+     - 0.000
+   * - clk_core
+     - 4
+     - sg13g2_buf_4
+     - 3
+     - 0.044
+   * - clk_core
+     - 4
+     - sg13g2_buf_8
+     - 12
+     - 0.106
+   * - clk_core
+     - 4
+     - sg13g2_slgcp_1
+     - 5
+     - 0.012
+   * - clk_core
+     - 5
+     - sg13g2_buf_4
+     - 2
+     - 0.029
+   * - clk_core
+     - 5
+     - sg13g2_buf_8
+     - 26
+     - 0.197
+   * - clk_core
+     - 5
+     - sg13g2_slgcp_1
+     - 5
+     - 0.012
+   * - clk_core
+     - 6
+     - sg13g2_buf_8
+     - 78
+     - 0.320
+   * - clk_core
+     - 6
+     - sg13g2_inv_2
+     - 1
+     - 0.001
+   * - clk_core
+     - 6
+     - sg13g2_slgcp_1
+     - 11
+     - 0.026
+   * - clk_core
+     - 7
+     - sg13g2_buf_4
+     - 51
+     - 0.442
+   * - clk_core
+     - 7
+     - sg13g2_buf_8
+     - 170
+     - 0.252
+   * - clk_core
+     - 7
+     - sg13g2_inv_1
+     - 7
+     - 0.000
+   * - clk_core
+     - 7
+     - sg13g2_slgcp_1
+     - 11
+     - 0.023
+   * - clk_core
+     - 8
+     - sg13g2_buf_4
+     - 155
+     - 0.101
+   * - clk_core
+     - 8
+     - sg13g2_buf_8
+     - 197
+     - 0.369
+   * - clk_core
+     - 8
+     - sg13g2_inv_1
+     - 22
+     - 0.001
+   * - clk_core
+     - 8
+     - sg13g2_inv_2
+     - 3
+     - 0.001
+   * - clk_core
+     - 8
+     - sg13g2_inv_4
+     - 6
+     - 0.005
+   * - clk_core
+     - 8
+     - sg13g2_slgcp_1
+     - 8
+     - 0.018
+   * - clk_core
+     - 9
+     - sg13g2_buf_8
+     - 111
+     - 0.184
+   * - clk_core
+     - 9
+     - sg13g2_inv_1
+     - 43
+     - 0.001
+   * - clk_core
+     - 9
+     - sg13g2_inv_2
+     - 4
+     - 0.000
+   * - clk_core
+     - 9
+     - sg13g2_inv_4
+     - 11
+     - 0.001
+   * - clk_core
+     - 9
+     - sg13g2_slgcp_1
+     - 7
+     - 0.014
+   * - clk_core
+     - 10
+     - sg13g2_buf_8
+     - 68
+     - 0.109
+   * - clk_core
+     - 10
+     - sg13g2_inv_1
+     - 15
+     - 0.000
+   * - clk_core
+     - 10
+     - sg13g2_slgcp_1
+     - 4
+     - 0.008
+   * - clk_core
+     - 11
+     - sg13g2_buf_8
+     - 40
+     - 0.184
+   * - clk_core
+     - 11
+     - sg13g2_inv_1
+     - 29
+     - 0.000
+   * - clk_core
+     - 12
+     - sg13g2_buf_8
+     - 32
+     - 0.665
+   * - clk_core
+     - 12
+     - sg13g2_inv_1
+     - 20
+     - 0.000
+   * - clk_core
+     - 13
+     - sg13g2_buf_4
+     - 142
+     - 1.421
+   * - clk_core
+     - 13
+     - sg13g2_inv_1
+     - 11
+     - 0.004
+   * - clk_core
+     - 13
+     - sg13g2_inv_2
+     - 3
+     - 0.002
+   * - clk_core
+     - 14
+     - sg13g2_buf_8
+     - 17
+     - 0.142
+   * - clk_core
+     - 14
+     - sg13g2_inv_1
+     - 9
+     - 0.003
+   * - clk_core
+     - 14
+     - sg13g2_inv_2
+     - 9
+     - 0.005
+   * - clk_core
+     - 14
+     - sg13g2_inv_4
+     - 38
+     - 0.043
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock nets
+     - nets
+     - wire, pF
+     - pins, pF
+   * - tree
+     - 1177
+     - 21.77
+     - 23.69
+   * - gated
+     - 59
+     - 0.09
+     - 0.51
+
+Estimates against the routed figure
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, mW
+     - placed (ideal clocks)
+     - clock tree built
+     - routed, sign-off
+   * - sequential
+     - 9.02
+     - 8.89
+     - 8.92
+   * - combinational
+     - 4.44
+     - 4.74
+     - 4.84
+   * - clock tree
+     - 0.36
+     - 5.22
+     - 5.14
+   * - macros
+     - 5.98
+     - 5.98
+     - 5.99
+   * - total
+     - 19.81
+     - 24.84
+     - 24.90
+
+The estimate after the tree came within 0.3% of the routed sign-off figure.
+The placement estimate lacks the tree (about 5 mW) by construction and is
+otherwise close.
+
+Not measured
+------------
+
+* Glitch power, as for revision 1.1.
+* The routed tables rest on the development build before the SRAM clock
+  driver fix, not on sign-off run 6's database.
+* The leaf buffer trials and the margins rest on the flow's wire estimate.

@@ -226,3 +226,27 @@ that figure. Records of each run are beside this file.
      - 0
      - 0
      - 604,333
+   * - revision 1.2 tree trials (``sg13g2_buf_8``, ``_4``, ``_2`` leaves), estimates
+     - clock tree
+     - +0.81, +0.34, +0.06
+     - 0
+     - -0.12, -0.18, -0.19
+     - -
+     - -
+     - 586,706, 586,175, 581,599
+   * - revision 1.2 flow, development build
+     - global route
+     - -0.12
+     - -0.12
+     - +0.10
+     - 0
+     - -
+     - -
+   * - ``em_rev12``, development build, three closure rounds
+     - sign-off, SIGNOFF FAIL on clock-pin slew (168 ps against 150 ps at four flip-flops)
+     - +0.243
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 589,711
