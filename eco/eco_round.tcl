@@ -210,14 +210,22 @@ utl::info FLW 970 "[llength $reverted_nets] nets of resized cells that did not f
 set_opt_config -sizing_area_limit 1.0
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
+set before_timing_repair [cell_snapshot $block]
 set setup_slack [expr { min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast]) }]
 if { $setup_slack < 0 } {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose
 
-# Hold buffers can drive long wires, so slew is repaired once more
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+# Hold buffers can drive long wires, so slew is repaired once more, where
+# timing repair changed a cell. On an unchanged design the call finds only
+# what the last one left, and after an incremental reroute it can stop on a
+# route that misses a pin (RSZ-0074).
+if { [cell_snapshot $block] ne $before_timing_repair } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+} else {
+  utl::info FLW 971 "Timing repair changed no cell; no further slew repair."
+}
 eco::report repaired $reports/6_eco_repaired.rpt
 
 # Legal placement
