@@ -250,3 +250,27 @@ that figure. Records of each run are beside this file.
      - 0
      - 0
      - 589,711
+   * - ``signoff_run_6`` first attempt, ``em`` and ``flight``
+     - sign-off, SIGNOFF PASS (``em`` also ``--release``), databases equal to a rebuild of run 5's commit
+     - +1.050, +1.098
+     - 0
+     - +0.031, +0.032
+     - 0
+     - 0
+     - 603,620, 603,849
+   * - ``signoff_run_6`` first attempt, ``em_rev12``, sign-off by hand
+     - sign-off, SIGNOFF PASS with ``--record`` (by hand, not ``--release``)
+     - +0.312
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 588,811
+   * - ``signoff_run_6`` first attempt, ``flight_rev12``
+     - second flight round stopped on RSZ-0074; made again by hand with the fixed round, sign-off by hand, SIGNOFF PASS with ``--record``
+     - +0.312
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 589,023

@@ -87,3 +87,47 @@ tgm-rev11-flight,sweep_cycles_ratio,1.04561
 tgm-rev11-flight,synth_cells,29958
 tgm-rev11-flight,timed_endpoints,26203
 tgm-rev11-flight,wire_length_um,1.78569e+06
+tgm-rev12,bench_cycles,96981
+tgm-rev12,bench_intake_cycles,18480
+tgm-rev12,bench_intake_points,18480
+tgm-rev12,bench_solver_macs,1
+tgm-rev12,bench_sweep_cycles,25697
+tgm-rev12,bench_workload_from_ns,574
+tgm-rev12,bench_workload_to_ns,835547
+tgm-rev12,cell_area_um2,588811
+tgm-rev12,core_area_um2,2.78366e+06
+tgm-rev12,die_area_um2,2.85857e+06
+tgm-rev12,excepted_endpoints,2240
+tgm-rev12,exceptions,27
+tgm-rev12,hold_slack_ns,0.046908
+tgm-rev12,intake_points_per_cycle,1
+tgm-rev12,max_delays_ns,68.62
+tgm-rev12,period_ns,8.62
+tgm-rev12,power_mw,24.9001
+tgm-rev12,setup_slack_ns,0.311973
+tgm-rev12,sweep_cycles_ratio,1.04561
+tgm-rev12,synth_cells,26534
+tgm-rev12,timed_endpoints,26361
+tgm-rev12,wire_length_um,1.71173e+06
+tgm-rev12-flight,bench_cycles,96981
+tgm-rev12-flight,bench_intake_cycles,18480
+tgm-rev12-flight,bench_intake_points,18480
+tgm-rev12-flight,bench_solver_macs,1
+tgm-rev12-flight,bench_sweep_cycles,25697
+tgm-rev12-flight,bench_workload_from_ns,574
+tgm-rev12-flight,bench_workload_to_ns,835547
+tgm-rev12-flight,cell_area_um2,589023
+tgm-rev12-flight,core_area_um2,2.78366e+06
+tgm-rev12-flight,die_area_um2,2.85857e+06
+tgm-rev12-flight,excepted_endpoints,2240
+tgm-rev12-flight,exceptions,27
+tgm-rev12-flight,hold_slack_ns,0.033032
+tgm-rev12-flight,intake_points_per_cycle,1
+tgm-rev12-flight,max_delays_ns,68.62
+tgm-rev12-flight,period_ns,8.62
+tgm-rev12-flight,power_mw,24.8999
+tgm-rev12-flight,setup_slack_ns,0.311593
+tgm-rev12-flight,sweep_cycles_ratio,1.04561
+tgm-rev12-flight,synth_cells,26534
+tgm-rev12-flight,timed_endpoints,26361
+tgm-rev12-flight,wire_length_um,1.71198e+06
