@@ -188,7 +188,8 @@ That database predates the SRAM clock drivers of the post-tree hook, which
 resize three leaf buffers. Its sign-off power is 24.90 mW at the typical
 corner, against 39.08 mW for revision 1.1 in sign-off run 5 and the target
 of 30.0 mW. The goal check passed, and every check but ``clocks`` (above).
-Sign-off run 6 gives the figure of the released database.
+The database of the first attempt of sign-off run 6 is priced in the
+section Database of sign-off run 6, first attempt.
 
 .. code-block:: text
 
@@ -742,6 +743,71 @@ The leaves of ``clk_core`` are the ``sg13g2_buf_4`` rows, and the gates
      - 0.09
      - 0.51
 
+Database of sign-off run 6, first attempt
+-----------------------------------------
+
+The first attempt at sign-off run 6 (``runs/signoff_run_6.rst``) built
+``em_rev12`` from an empty build folder on a clean clone of commit 4ffc364,
+with the SRAM clock drivers of the post-tree hook. Its sign-off run by hand
+(``signoff run signoff/tgm_rev12.toml``) gave 24.900 mW at the typical
+corner, and ``make power-analysis`` with ``POWER_ANALYSIS_RESULTS`` and
+``POWER_ANALYSIS_SIGNOFF`` on that database and run gave an instance sum of
+24.862 mW (-0.15%). The tables above are those of the development build;
+the units and classes of the two databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, mW
+     - development build (fc61839)
+     - run 6, first attempt (4ffc364)
+   * - u_intake
+     - 0.888
+     - 0.888
+   * - u_accum
+     - 7.139
+     - 7.129
+   * - u_window
+     - 2.466
+     - 2.467
+   * - u_solver
+     - 7.680
+     - 7.679
+   * - u_merge
+     - 0.082
+     - 0.082
+   * - u_mapport
+     - 1.104
+     - 1.105
+   * - u_regs
+     - 0.354
+     - 0.354
+   * - clock tree (instance sum)
+     - 5.142
+     - 5.157
+   * - total (instance sum)
+     - 24.858
+     - 24.862
+   * - sign-off: sequential
+     - 8.922
+     - 8.923
+   * - sign-off: combinational
+     - 4.844
+     - 4.832
+   * - sign-off: clock
+     - 5.142
+     - 5.157
+   * - sign-off: macros
+     - 5.988
+     - 5.988
+   * - sign-off: total
+     - 24.896
+     - 24.900
+
+The three leaf buffers that the hook resized to ``sg13g2_buf_8`` raise the
+tree by 0.015 mW. The flip-flops' clock pins take 5.728 mW, as in the
+development build (5.73).
+
 Estimates against the routed figure
 -----------------------------------
 
@@ -781,6 +847,8 @@ Not measured
 ------------
 
 * Glitch power, as for revision 1.1.
-* The routed tables rest on the development build before the SRAM clock
-  driver fix, not on sign-off run 6's database.
+* The tables by class, clock gating, phase and tree level rest on the
+  development build before the SRAM clock driver fix. On the database of
+  the first attempt of sign-off run 6 only the units and the sign-off
+  classes were compared (above); power by phase was not run on it.
 * The leaf buffer trials and the margins rest on the flow's wire estimate.
