@@ -425,8 +425,14 @@ power record gives the reason for an RTL change after the freeze.
      - Revision 1.2 has its own flow configuration
        (``eco/rev12_config.mk``) and variant, which take release 1.0's and
        set only the tree's arguments. No file that a release 1.0 stage
-       reads was changed.
-     - sign-off run 6: databases of releases 1.0 and 1.1 against run 5
+       reads was changed for the tree. The ECO round script was changed
+       once, after the revision 1.2 flight round stopped on RSZ-0074 (its
+       last slew repair now runs only after a timing repair changed a
+       cell), which keys every ECO stage again.
+     - first attempt of sign-off run 6: databases of releases 1.0 and 1.1
+       against a rebuild of run 5's commit, and the release 1.0 flight
+       round rerun with the changed script; the next sign-off run for the
+       full rebuild
    * - P6
      - The read word registers start the accumulate loop and end the read
        path from ``A_DOUT``, so a gate that moves their clock trades loop

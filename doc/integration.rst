@@ -113,8 +113,35 @@ the two), and the chip can take either without a change to its floorplan or
 grid. Its netlist, layout, parasitics, timing models and scan chains are its
 own, so a chip-level scan pattern set must be generated from its netlist and
 chain description. The engineering model is ``em_rev12`` and the flight
-stepping ``flight_rev12``, the unchanged flight ECO on it. The hand-off views
+stepping ``flight_rev12``, the flight ECO on it. The hand-off views
 are in ``build/handoff/em_rev12/`` and ``build/handoff/flight_rev12/``.
+
+Revision 1.2 is not signed off. The figures below come from sign-off runs
+by hand on the databases of the first attempt at sign-off run 6, and are
+given for planning only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - ``em_rev12``
+     - ``flight_rev12``
+   * - start
+     - synthesis of revision 1.1 with ``eco/rev_1_2_rtl.patch``
+     - ``em_rev12``, by the flight ECO
+   * - cells changed against the start
+     - new implementation (26,534 synthesized cells)
+     - 27 of 35,674 (0.08%), clock tree unchanged
+   * - power, typical corner, sustained workload
+     - 24.90 mW (revision 1.1: 39.08 mW)
+     - 24.90 mW
+   * - setup slack, slow corner
+     - +0.312 ns
+     - +0.312 ns
+   * - hold slack, fast corner
+     - +0.047 ns
+     - +0.033 ns
 
 Hand-off views
 --------------

@@ -48,8 +48,22 @@ for `tgm` (em, lock check passing), `tgm-flight`, `tgm-rev11` and
 `tgm-rev11-flight`, every own check and every hand-off check passed on all
 four, and `signoff run --release` passed on all four configurations. The
 databases equal those of sign-off run 4, and `runs/signoff.csv` was
-rewritten byte for byte. The later commits change documents, run records
-and the power analysis scripts, none of which is an input of a build step.
+rewritten byte for byte.
+
+**Revision 1.2 is not signed off.** The first attempt at sign-off run 6
+(`runs/signoff_run_6.rst`, commit 4ffc364, all six steppings from an empty
+build folder) was stopped after the second flight ECO round of revision 1.2
+had stopped on a resizer error (RSZ-0074, a global route that misses a pin
+of an unviolated net, in a slew repair that had nothing left to do).
+Up to the stop it had rebuilt the base, `em`, `flight`, `em_rev11` and
+`flight_rev11` byte for byte as a rebuild of run 5's commit, and `tgm`
+(also `--release`) and `tgm-flight` passed. On its databases, sign-off runs
+by hand with `--record` gave SIGNOFF PASS for `tgm-rev12` (24.90 mW) and,
+with `flight_rev12` made again by the fixed round, `tgm-rev12-flight`
+(24.90 mW), both under the 30.0 mW goal.
+`eco/eco_round.tcl` now runs that last slew repair only when timing repair
+changed a cell. The script is one of release 1.0's ECO stages, so the next
+`make signoff` rebuilds every ECO stage of every release.
 
 ## Targets and results
 
@@ -81,6 +95,25 @@ corner (1.08 V, 125 C) and hold at the fast corner.
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.8%; 30 and 20 | same bench | 99.3% / 98.8%; 30 and 20 (revision 1.1 bench) | same bench |
 | own checks (four-state, final, clock-pin slew, scan shift) | pass | pass | pass, and the flight SDC check | pass, chain 7 at 237 | pass, and the flight SDC check |
 | hand-off read-back (abstract, supply netlist, timing models, SDC) | pass | pass | pass | pass | pass |
+| power, typical corner, sustained workload | no limit for releases 1.0 and 1.1 | 39.07 mW | 39.07 mW | 39.08 mW | 39.08 mW |
+
+Revision 1.2 is not signed off. Its figures below come from sign-off runs
+by hand (`signoff run ... --record`) on the databases of the first attempt
+at sign-off run 6 (commit 4ffc364, `runs/signoff_run_6.rst`), with
+`flight_rev12` made again by hand with the fixed ECO round script.
+
+| target | required | em_rev12 | flight_rev12 |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS by hand, not `--release` | PASS by hand, not `--release` |
+| power, typical corner, sustained workload | <= 30.0 mW | 24.90 mW | 24.90 mW |
+| core clock setup slack, slow corner | >= 0 | +0.312 ns | +0.312 ns |
+| hold slack, fast corner | >= 0 with 40 ps (em) or 60 ps (flight) | +0.047 ns | +0.033 ns |
+| cells changed | <= 3% (flight against its em) | new implementation | 27 of 35,674 (0.08%), clock tree unchanged |
+| utilisation | about 54% | 53.6% | 53.6% |
+| synthesized cells | <= 62,000 (about 31,000 planned) | 26,534 | 26,534 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.7%; 30 and 19 of 20 | same bench |
+| own checks | pass | not run in the attempt | change count and flight SDC check pass; the others not run |
+| hand-off read-back, abstract against revision 1.1 | pass | not run in the attempt | not run |
 
 SRAM timing and power come from the kit's Liberty views, so the macro path
 and power figures are estimates. The IR-drop figure assumes chip TopMetal2
@@ -132,12 +165,23 @@ Nothing is pending in `signoff/pending`. These misses and limits stand:
   keeps +0.24 ns at the slow corner on the sign-off extraction of the
   development build (revision 1.1: +1.05 ns), bounded by a branch into a
   forwarding word whose gated clock arrives 0.48 ns early.
+- Revision 1.2 has no sign-off run of `make signoff` yet. The first attempt
+  at sign-off run 6 stopped at its flight ECO, and the next full run also
+  rebuilds releases 1.0 and 1.1 with the changed ECO round script, whose
+  databases it must show equal to run 5's. On this machine the six sign-off
+  runs, which take turns, took about 50 minutes each in that attempt.
+- The revision 1.2 rows of `runs/signoff.csv` come from those hand runs. The
+  own checks and hand-off views of `em_rev12` and `flight_rev12`, the
+  comparison of revision 1.2's abstract with revision 1.1's, and
+  `--release` of both revision 1.2 configurations were not run on these
+  databases.
 
 ## Run records
 
 | record | what it holds |
 |---|---|
 | `runs/runs.rst` | the table of runs: stage reached, slack, overflow, DRC, area |
+| `runs/signoff_run_6.rst` | the first attempt at sign-off run 6 (six steppings), stopped at the revision 1.2 flight ECO: the resizer fault and its fix, databases of releases 1.0 and 1.1 against a rebuild of run 5, and revision 1.2 sign-off runs by hand |
 | `runs/signoff_run_5.rst` | the sign-off of releases 1.0 and 1.1 from one `make signoff`, and the reuse of a kept build folder |
 | `runs/power_analysis.rst` | power of `em_rev11` on the sustained workload, by unit, class, phase, clock gating, clock tree, sizing and SRAM access, with ranked recoveries |
 | `runs/power_rev12.rst` | revision 1.2: power estimates before routing, leaf buffer trials, margins, and the routed power beside revision 1.1's |
