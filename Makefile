@@ -64,6 +64,11 @@ power-sources:
 # folders, take turns too. A miss fails the target, but every
 # step that does not depend on it still runs.
 SIGNOFF_JOBS ?= 3
+# --record writes runs/signoff.csv, so record runs take turns. A release run
+# (SIGNOFF_FLAGS=--release) only reads the record, and starts as soon as its
+# stepping is built.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_TURNS = $(filter --record,$(SIGNOFF_FLAGS))
 RELEASE_KEYS = $(KEY_DIR)/release
 RELEASE_STEPPINGS = em flight em_rev11 flight_rev11 em_rev12 flight_rev12
 EM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tgm/em
@@ -147,16 +152,16 @@ build/power/sources.pass: $(RELEASE_KEYS)/power-sources.key | $(EM_RESULTS)/6_fi
 # $(call release_stepping,STEPPING)
 define release_stepping
 $(RELEASE_KEYS)/signoff-$(1).key: FORCE $(ECO_KEYS)/$(1).key build/power/sources.pass $(RELEASE_AFTER_$(1))
-	$$(call write_key,$(RELEASE_SOURCES) $(ECO_KEYS)/$(1).key $(RELEASE_EXTRA_$(1)) $(KEY_DIR)/tools.key,)
+	$$(call write_key,$(RELEASE_SOURCES) $(ECO_KEYS)/$(1).key $(RELEASE_EXTRA_$(1)) $(KEY_DIR)/tools.key,$(SIGNOFF_FLAGS))
 
-# The runs take turns in a fixed order, which is also the order in which the
+# Record runs take turns in a fixed order, which is also the order in which the
 # steppings are built, so that runs/signoff.csv is written the same way
 # every time. A run that failed is redone on the next call.
 build/signoff/$(RELEASE_NAME_$(1)).ran: $(RELEASE_KEYS)/signoff-$(1).key | $(ECO_RESULTS)/$(1)/6_final.odb \
-    $(if $(RELEASE_BEFORE_$(1)),build/signoff/$(RELEASE_NAME_$(RELEASE_BEFORE_$(1))).ran)
+    $(if $(and $(SIGNOFF_TURNS),$(RELEASE_BEFORE_$(1))),build/signoff/$(RELEASE_NAME_$(RELEASE_BEFORE_$(1))).ran)
 	rm -f $$@ build/signoff/$(RELEASE_NAME_$(1)).pass
 	mkdir -p build/signoff
-	set -o pipefail; $$(SIGNOFF) run $(RELEASE_CONFIG_$(1)) --record --out build/signoff/$(RELEASE_NAME_$(1)) 2>&1 \
+	set -o pipefail; $$(SIGNOFF) run $(RELEASE_CONFIG_$(1)) $(SIGNOFF_FLAGS) --out build/signoff/$(RELEASE_NAME_$(1)) 2>&1 \
 	  | tee build/signoff/$(RELEASE_NAME_$(1)).log; echo $$$$? > build/signoff/$(RELEASE_NAME_$(1)).status
 	touch $$@
 

@@ -251,14 +251,16 @@ with its Python module (`$PYTHON_EXE`), Python 3.11 and the IHP SG13G2 kit in
 | `make rev12-margins`, `make power-estimate`, `make rev12-tree-trial TRIAL_LEAF=...` | loop, read-path, write-data hold and gate-enable slack, and power on the workload, of a placed or clock-tree database; a tree trial with another leaf buffer |
 | `make signoff-rev12` | revision 1.2 of both steppings with their sign-off runs, own checks and hand-off views |
 | `make signoff` | everything from the RTL: the six steppings, their sign-off runs (`--record`), own checks and hand-off views |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with release sign-off runs, which read `runs/signoff.csv` and leave it as it is |
 
 Every stage of `make signoff` is keyed on the content of its inputs (hashes
 in `build/keys/`), not on file dates. A build folder kept from an earlier
 checkout is reused as it stands, and a changed input redoes its stage and
-every stage after it. Three steps run at a time (`SIGNOFF_JOBS`). The sign-off
-runs take turns in a fixed order, so `runs/signoff.csv` is written the same
-way each time, and a stepping's own checks and hand-off views follow its
-sign-off run. A step leaves a `.pass` file only when it passed, so a second
+every stage after it. Three steps run at a time (`SIGNOFF_JOBS`). Record
+sign-off runs take turns in a fixed order, so `runs/signoff.csv` is written
+the same way each time; release runs, which only read it, start as soon as
+their stepping is built. A stepping's own checks and hand-off views follow
+its sign-off run. A step leaves a `.pass` file only when it passed, so a second
 call redoes only what failed or changed.
 
 `build/` holds every result and is never committed. CI runs `.ci/run`, which
