@@ -17,6 +17,13 @@ HANDOFF_CONFIG_flight_rev12 ?= signoff/tgm_rev12_flight.toml
 # abstract must have the same outline and pins.
 HANDOFF_SAME_AS_em_rev12 = em_rev11
 HANDOFF_SAME_AS_flight_rev12 = flight_rev11
+# Revision 1.2's gated tree moves the registers' clock arrivals apart from
+# one corner to the next, and no register of em_rev12 stands off every
+# corner's reference within the SDC tolerance (2.2 ps at best), so its
+# steppings get an SDC for each mode and corner, as the project's SDC
+# gives it there, in place of one joined SDC a mode.
+HANDOFF_SDC_PER_CORNER_em_rev12 = 1
+HANDOFF_SDC_PER_CORNER_flight_rev12 = 1
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/tgm
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_THREADS ?= 2
@@ -84,7 +91,11 @@ endif
 
 STEPPING_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(STEPPING_DIR)/tgm_$(corner).spef)
 STEPPING_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(STEPPING_DIR)/tgm_$(corner).lib)
-STEPPING_SDCS = $(foreach mode,$(HANDOFF_MODES),$(STEPPING_DIR)/tgm_$(mode).sdc)
+STEPPING_PER_CORNER = $(HANDOFF_SDC_PER_CORNER_$(HANDOFF_STEPPING))
+STEPPING_SDCS = $(foreach mode,$(HANDOFF_MODES),$(if $(STEPPING_PER_CORNER), \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(STEPPING_DIR)/tgm_$(mode)_$(corner).sdc),$(STEPPING_DIR)/tgm_$(mode).sdc))
+# $(call stepping_sdc,MODE,CORNER) is the hand-off SDC of the mode at the corner
+stepping_sdc = $(STEPPING_DIR)/tgm_$(1)$(if $(STEPPING_PER_CORNER),_$(2)).sdc
 STEPPING_VIEWS = $(STEPPING_DIR)/tgm.gds $(STEPPING_DIR)/tgm.lef $(STEPPING_DIR)/tgm.v \
   $(STEPPING_DIR)/tgm_pwr.v $(STEPPING_SPEFS) $(STEPPING_LIBS) $(STEPPING_SDCS)
 STEPPING_CHECKS = $(STEPPING_WORK)/abstract.pass $(STEPPING_WORK)/power_netlist.pass \
@@ -155,18 +166,27 @@ $(STEPPING_WORK)/written_%.sdc $(STEPPING_WORK)/written_%.arrivals &: $(STEPPING
 	  $(HANDOFF_OPENROAD) scripts/handoff/constraints.tcl > $(STEPPING_WORK)/written_$*.log 2>&1 \
 	  || { rm -f $(STEPPING_WORK)/written_$*.sdc; tail -n 20 $(STEPPING_WORK)/written_$*.log; exit 1; }
 
+ifeq ($(STEPPING_PER_CORNER),)
 $(STEPPING_DIR)/tgm_%.sdc: $(foreach corner,$(HANDOFF_SDC_CORNERS),$(STEPPING_WORK)/written_%_$(corner).sdc) \
     scripts/handoff/reference.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff/reference.py $@ \
 	  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(corner):$(STEPPING_WORK)/written_$*_$(corner).sdc:$(STEPPING_WORK)/written_$*_$(corner).arrivals) \
 	  > $(STEPPING_WORK)/sdc_$*.log 2>&1 || { rm -f $@; cat $(STEPPING_WORK)/sdc_$*.log; exit 1; }
+else
+# One mode at one corner: the SDC written there, port budgets counted from
+# that corner's reference registers
+$(STEPPING_DIR)/tgm_%.sdc: $(STEPPING_WORK)/written_%.sdc
+	mkdir -p $(@D)
+	{ echo "# Constraints of mode $(call handoff_sdc_mode,$*) at $(call handoff_sdc_corner,$*) only. Port budgets count"; \
+	  echo "# from the register nearest the mean clock arrival at this corner."; cat $<; } > $@
+endif
 
 # Timing models, one corner a session
-$(STEPPING_DIR)/tgm_%.lib: $(STEPPING_ODB) $(STEPPING_DIR)/tgm_%.spef $(STEPPING_DIR)/tgm_func.sdc \
+$(STEPPING_DIR)/tgm_%.lib: $(STEPPING_ODB) $(STEPPING_DIR)/tgm_%.spef $(call stepping_sdc,func,%) \
     scripts/handoff/timing_model.tcl scripts/handoff/sdc_commands.tcl
 	HANDOFF_ODB=$(STEPPING_ODB) HANDOFF_CORNER=$* HANDOFF_LIBERTY="$(call handoff_liberty,$*)" \
-	  HANDOFF_SPEF=$(STEPPING_DIR)/tgm_$*.spef HANDOFF_SDC=$(STEPPING_DIR)/tgm_func.sdc \
+	  HANDOFF_SPEF=$(STEPPING_DIR)/tgm_$*.spef HANDOFF_SDC=$(call stepping_sdc,func,$*) \
 	  HANDOFF_MODEL_SDC=$(STEPPING_WORK)/model_$*.sdc HANDOFF_OUT=$@ \
 	  $(HANDOFF_OPENROAD) scripts/handoff/timing_model.tcl > $(STEPPING_WORK)/lib_$*.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(STEPPING_WORK)/lib_$*.log; exit 1; }
@@ -187,15 +207,26 @@ $(STEPPING_DIR)/README.txt: $(STEPPING_VIEWS) $(STEPPING_CHECKS)
 	    printf "%-26s %s\n" tgm_$$corner.spef "parasitics of the sign-off extraction at $$corner"; done; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    printf "%-26s %s\n" tgm_$$corner.lib "timing model at $$corner (functional mode, no OCV derates)"; done; \
-	  for mode in $(HANDOFF_MODES); do \
-	    printf "%-26s %s\n" tgm_$$mode.sdc "constraints of the $$mode mode, propagated clocks"; done; \
+	  if [ -n "$(STEPPING_PER_CORNER)" ]; then \
+	    for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SDC_CORNERS); do \
+	      printf "%-34s %s\n" tgm_$${mode}_$$corner.sdc "constraints of the $$mode mode at $$corner, propagated clocks"; done; done; \
+	  else \
+	    for mode in $(HANDOFF_MODES); do \
+	      printf "%-26s %s\n" tgm_$$mode.sdc "constraints of the $$mode mode, propagated clocks"; done; \
+	  fi; \
 	  echo; \
 	  echo "The timing models carry VDD and VSS as pins without arcs. Their setup and hold arcs are"; \
 	  echo "single values for an ideal input transition. The arcs of rst_core_n and rst_apb_n count"; \
 	  echo "from the clock pins, while the block bounds each reset to one period from its pin alone."; \
-	  echo "Port budgets in the SDC count from one reference register each for clk_core and clk_apb,"; \
-	  echo "moved by that register's standoff from the mean clock arrival (its header gives both)."; \
-	  echo "They give the block's own port timing at $(HANDOFF_SDC_CORNERS)."; \
+	  if [ -n "$(STEPPING_PER_CORNER)" ]; then \
+	    echo "Each SDC holds one corner. Its port budgets count from the register nearest the mean"; \
+	    echo "clock arrival of clk_core and clk_apb at that corner, as in the block's own SDC, since"; \
+	    echo "no one register stands off every corner's within 1 ps in this stepping's clock tree."; \
+	  else \
+	    echo "Port budgets in the SDC count from one reference register each for clk_core and clk_apb,"; \
+	    echo "moved by that register's standoff from the mean clock arrival (its header gives both)."; \
+	    echo "They give the block's own port timing at $(HANDOFF_SDC_CORNERS)."; \
+	  fi; \
 	  echo; \
 	  echo "Read-back checks:"; \
 	  cat $(STEPPING_CHECKS); } > $@
@@ -233,13 +264,13 @@ $(STEPPING_WORK)/power_netlist.pass: $(STEPPING_DIR)/tgm_pwr.v $(STEPPING_SUPPLI
 # The model side writes its slacks, the block side compares.
 handoff_model_check = HANDOFF_CORNER=$(1) HANDOFF_LIBERTY="$(call handoff_liberty,$(1))" \
   HANDOFF_MODEL=$(STEPPING_DIR)/tgm_$(1).lib HANDOFF_NETLIST=$(STEPPING_DIR)/tgm.v \
-  HANDOFF_SPEF=$(STEPPING_DIR)/tgm_$(1).spef HANDOFF_SDC=$(STEPPING_DIR)/tgm_func.sdc \
+  HANDOFF_SPEF=$(STEPPING_DIR)/tgm_$(1).spef HANDOFF_SDC=$(call stepping_sdc,func,$(1)) \
   HANDOFF_TABLE=$(2).txt HANDOFF_MODEL_TOLERANCE_PS=$(HANDOFF_MODEL_TOLERANCE_PS) $(3) \
   sh -c 'HANDOFF_SIDE=model $(HANDOFF_STA) scripts/handoff/check_timing_model.tcl && \
          HANDOFF_SIDE=block $(HANDOFF_STA) scripts/handoff/check_timing_model.tcl'
 
 $(STEPPING_WORK)/model_%.pass: $(STEPPING_DIR)/tgm_%.lib $(STEPPING_DIR)/tgm.v $(STEPPING_DIR)/tgm_%.spef \
-    $(STEPPING_DIR)/tgm_func.sdc scripts/handoff/check_timing_model.tcl
+    $(call stepping_sdc,func,%) scripts/handoff/check_timing_model.tcl
 	@$(call handoff_check,TIMING_MODEL,$(STEPPING_WORK)/model_$*.log, \
 	  $(call handoff_model_check,$*,$(STEPPING_WORK)/model_$*))
 	@grep -a '^TIMING_MODEL' $(STEPPING_WORK)/model_$*.log > $@
@@ -251,7 +282,7 @@ handoff_sdc_check = HANDOFF_MODE=$(call handoff_sdc_mode,$(1)) HANDOFF_CORNER=$(
   HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_sdc_corner,$(1)))" \
   HANDOFF_ODB=$(STEPPING_ODB) HANDOFF_NETLIST=$(STEPPING_DIR)/tgm.v \
   HANDOFF_SPEF=$(STEPPING_DIR)/tgm_$(call handoff_sdc_corner,$(1)).spef \
-  HANDOFF_SDC=$(STEPPING_DIR)/tgm_$(call handoff_sdc_mode,$(1)).sdc \
+  HANDOFF_SDC=$(call stepping_sdc,$(call handoff_sdc_mode,$(1)),$(call handoff_sdc_corner,$(1))) \
   HANDOFF_SLACKS=$(STEPPING_WORK)/sdc_$(1).txt HANDOFF_SDC_TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS)
 
 $(STEPPING_WORK)/sdc_%.pass: $(STEPPING_DIR)/tgm.v $(STEPPING_SDCS) $(STEPPING_SPEFS) \
