@@ -381,7 +381,9 @@ power record gives the reason for an RTL change after the freeze.
      - Estimate rebuilt group by group, each counted once, and the target
        set at 30.0 mW. The estimate is checked by a power report with the
        workload's activity at placement and after the tree.
-     - power record of revision 1.2 (estimates and routed figure)
+     - power record of revision 1.2 (estimates and routed figure), and
+       sign-off run 6: 24.90 mW on both revision 1.2 steppings against the
+       30.0 mW goal
    * - P2
      - Larger leaf clusters break the kit's fanout limit of 8, which
        sign-off holds on clock nets too, and the post-tree hook splits them
@@ -393,7 +395,9 @@ power record gives the reason for an RTL change after the freeze.
        the 150 ps clock-pin slew at the typical corner on four flip-flops
        (168 ps) that shared a ``sg13g2_buf_4`` leaf with an SRAM clock pin,
        so the drivers of the SRAM clock nets are ``sg13g2_buf_8``.
-     - tree trials in the power record of revision 1.2
+     - tree trials in the power record of revision 1.2, and sign-off run
+       6's ``clocks`` check (worst clock-pin slew 131 ps on both revision
+       1.2 steppings)
    * - P3
      - The equivalence proof as planned cannot pass: ``read_word*`` and
        ``macro_word`` load from free macro outputs on every edge in
@@ -429,10 +433,9 @@ power record gives the reason for an RTL change after the freeze.
        once, after the revision 1.2 flight round stopped on RSZ-0074 (its
        last slew repair now runs only after a timing repair changed a
        cell), which keys every ECO stage again.
-     - first attempt of sign-off run 6: databases of releases 1.0 and 1.1
-       against a rebuild of run 5's commit, and the release 1.0 flight
-       round rerun with the changed script; the next sign-off run for the
-       full rebuild
+     - sign-off run 6: every ECO stage of every release rebuilt with the
+       changed script, and the release 1.0 and 1.1 databases byte for byte
+       a rebuild of run 5's commit
    * - P6
      - The read word registers start the accumulate loop and end the read
        path from ``A_DOUT``, so a gate that moves their clock trades loop

@@ -116,9 +116,8 @@ chain description. The engineering model is ``em_rev12`` and the flight
 stepping ``flight_rev12``, the flight ECO on it. The hand-off views
 are in ``build/handoff/em_rev12/`` and ``build/handoff/flight_rev12/``.
 
-Revision 1.2 is not signed off. The figures below come from sign-off runs
-by hand on the databases of the first attempt at sign-off run 6, and are
-given for planning only.
+Revision 1.2 is signed off in sign-off run 6, with the other five
+steppings (``runs/signoff_run_6.rst``). Figures from its sign-off runs:
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +175,8 @@ read-back checks.
    * - ``tgm_slow_1p08V_125C.lib``, ``tgm_typ_1p20V_25C.lib``,
        ``tgm_fast_1p32V_m40C.lib``
      - timing models of the functional mode
-   * - ``tgm_func.sdc``, ``tgm_shift.sdc``
+   * - ``tgm_func.sdc``, ``tgm_shift.sdc``; for revision 1.2
+       ``tgm_func_CORNER.sdc`` and ``tgm_shift_CORNER.sdc`` at each corner
      - constraints of the two modes, with propagated clocks
    * - ``README.txt``
      - file list, origin and read-back results
@@ -248,6 +248,17 @@ hand-off check compares every port's setup and hold slack and the worst
 slacks with those of the block's own constraints at each corner and mode,
 and allows 1 ps. The flight folder's SDC carries the flight stepping's hold
 uncertainty and transition limit.
+
+Revision 1.2's gated tree moves the registers' clock arrivals apart from one
+corner to the next: on ``em_rev12`` the best common register for
+``clk_core`` (``u_mapport/map_valid$_DFF_PN0_``) has a spread of 2.202 ps,
+over the 1 ps that the check allows, and sign-off run 6 failed the check of
+the joined SDC at every corner and mode of both revision 1.2 steppings. Their
+folders therefore hold one SDC for each mode and corner, each the one
+written at that corner with that corner's own reference registers, and the
+timing model of a corner is written and checked with that corner's
+functional SDC. A chip timing run of revision 1.2 reads the SDC of the
+corner it times.
 
 Outline and pins
 ----------------

@@ -188,8 +188,8 @@ That database predates the SRAM clock drivers of the post-tree hook, which
 resize three leaf buffers. Its sign-off power is 24.90 mW at the typical
 corner, against 39.08 mW for revision 1.1 in sign-off run 5 and the target
 of 30.0 mW. The goal check passed, and every check but ``clocks`` (above).
-The database of the first attempt of sign-off run 6 is priced in the
-section Database of sign-off run 6, first attempt.
+The database of sign-off run 6 is priced in the section Database of
+sign-off run 6.
 
 .. code-block:: text
 
@@ -743,24 +743,26 @@ The leaves of ``clk_core`` are the ``sg13g2_buf_4`` rows, and the gates
      - 0.09
      - 0.51
 
-Database of sign-off run 6, first attempt
------------------------------------------
+Database of sign-off run 6
+--------------------------
 
 The first attempt at sign-off run 6 (``runs/signoff_run_6.rst``) built
 ``em_rev12`` from an empty build folder on a clean clone of commit 4ffc364,
-with the SRAM clock drivers of the post-tree hook. Its sign-off run by hand
-(``signoff run signoff/tgm_rev12.toml``) gave 24.900 mW at the typical
-corner, and ``make power-analysis`` with ``POWER_ANALYSIS_RESULTS`` and
-``POWER_ANALYSIS_SIGNOFF`` on that database and run gave an instance sum of
-24.862 mW (-0.15%). The tables above are those of the development build;
-the units and classes of the two databases:
+with the SRAM clock drivers of the post-tree hook, and sign-off run 6 built
+it again byte for byte (md5 38ac53e4...). Its sign-off runs (by hand with
+``--record`` in the first attempt, ``--release`` in run 6) gave 24.900 mW
+at the typical corner. ``make power-analysis`` with
+``POWER_ANALYSIS_RESULTS`` and ``POWER_ANALYSIS_SIGNOFF`` on that database
+gave an instance sum of 24.862 mW (-0.15%), on the first attempt's
+sign-off run and again on run 6's. The tables above are those of the
+development build; the units and classes of the two databases:
 
 .. list-table::
    :header-rows: 1
 
    * - figure, mW
      - development build (fc61839)
-     - run 6, first attempt (4ffc364)
+     - run 6 (6d5bf5d; 4ffc364 the same)
    * - u_intake
      - 0.888
      - 0.888
@@ -808,6 +810,37 @@ The three leaf buffers that the hook resized to ``sg13g2_buf_8`` raise the
 tree by 0.015 mW. The flip-flops' clock pins take 5.728 mW, as in the
 development build (5.73).
 
+``make power-phases`` on run 6's database and sign-off extraction, beside
+the development build's figures above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - development build, mW
+     - run 6, mW
+   * - intake
+     - 17,999
+     - 32.42
+     - 32.40
+   * - sweep
+     - 76,368
+     - 23.14
+     - 23.15
+   * - merge
+     - 719
+     - 33.52
+     - 33.51
+   * - idle
+     - 1,895
+     - 20.06
+     - 20.08
+   * - whole run
+     - 96,981
+     - 24.86
+     - 24.86
+
 Estimates against the routed figure
 -----------------------------------
 
@@ -847,8 +880,8 @@ Not measured
 ------------
 
 * Glitch power, as for revision 1.1.
-* The tables by class, clock gating, phase and tree level rest on the
-  development build before the SRAM clock driver fix. On the database of
-  the first attempt of sign-off run 6 only the units and the sign-off
-  classes were compared (above); power by phase was not run on it.
+* The tables by clock gating and tree level rest on the development
+  build before the SRAM clock driver fix. On the database of sign-off run
+  6 the units, the sign-off classes and the phases were compared (above),
+  not the gating and tree tables.
 * The leaf buffer trials and the margins rest on the flow's wire estimate.

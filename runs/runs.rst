@@ -274,3 +274,19 @@ that figure. Records of each run are beside this file.
      - 0
      - 0
      - 589,023
+   * - ``signoff_run_6``, all six steppings (one ``make signoff SIGNOFF_FLAGS=--release``, commit 6d5bf5d, base flows kept from the first attempt)
+     - sign-off, SIGNOFF PASS with ``--release`` on all six, every own check; every hand-off check after the revision 1.2 SDC fix (second call, 3f945c5); databases equal to the first attempt's
+     - +1.050, +1.098, +1.049, +1.098, +0.312, +0.312
+     - 0
+     - +0.031, +0.032, +0.031, +0.032, +0.047, +0.033
+     - 0
+     - 0
+     - 603,620, 603,849, 604,104, 604,333, 588,811, 589,023
+   * - flight rounds on ``em`` with no hold margin in the first (trial)
+     - routed ECO, change count and flight SDC checks pass; not signed off
+     - +1.097
+     - 0
+     - +0.000
+     - 0
+     - -
+     - -

@@ -123,9 +123,13 @@ Both rounds on ``em`` under the flight constraints (60 ps hold uncertainty,
 The closure rounds had left every hold endpoint of ``em`` at 20 ps or more
 and every data pin under 0.8 ns, so under the flight constraints nothing
 failed at the start (hold +0.011 ns at the fast corner). The first round
-still raised hold to its 30 ps margin with 26 cells, and their wires put
-four data pins over 0.8 ns again, which the second round repaired with four
-buffers. No start cell moved, and the macros, pins, grid and clock tree are
+still added 26 cells: 24 buffers and one resize on 25 nets whose
+transition lay within the round's 10% slew margin of 0.8 ns (26 nets), and
+2 hold buffers for four endpoints under its 30 ps hold margin. Their wires
+put four data pins over 0.8 ns again, which the second round repaired with
+four buffers. (Corrected after sign-off run 6: this record had put all 26
+cells down to the hold margin. The round's log and a trial with no hold
+margin are in ``runs/signoff_run_6.rst``, Flight hold margin.) No start cell moved, and the macros, pins, grid and clock tree are
 those of ``em`` (sign-off's ``frozen`` check against the ``em`` database).
 
 .. list-table::

@@ -22,7 +22,7 @@ shaded by placement density. Wiring and the supply grid are left out.
 
 ## Status
 
-Four steppings are delivered. Release 1.0 has the engineering model (`em`),
+Six steppings are delivered. Release 1.0 has the engineering model (`em`),
 the routed base closed on the sign-off extraction, and the flight stepping
 (`flight`), an ECO of at most 3% of its cells that raises the hold
 uncertainty to 60 ps and cuts the data-net transition limit to 0.8 ns.
@@ -39,37 +39,32 @@ own (`em_rev12`, and `flight_rev12`, the same flight ECO on it). Its target
 is at most 30.0 mW on the sustained workload, against 39.08 mW for revision
 1.1.
 
-**Release 1.0 and release 1.1 are signed off**, from sign-off run 5
-(`runs/signoff_run_5.rst`) at commit 113ff7a: one `make signoff` from an
-empty build folder on a clean clone, with the locked limits beside it, an
-empty home folder and the pinned eight threads, built the four steppings
-and their hand-off views and exited 0 in 2 h 15 min. It gave SIGNOFF PASS
-for `tgm` (em, lock check passing), `tgm-flight`, `tgm-rev11` and
-`tgm-rev11-flight`, every own check and every hand-off check passed on all
-four, and `signoff run --release` passed on all four configurations. The
-databases equal those of sign-off run 4, and `runs/signoff.csv` was
-rewritten byte for byte.
-
-**Revision 1.2 is not signed off.** The first attempt at sign-off run 6
-(`runs/signoff_run_6.rst`, commit 4ffc364, all six steppings from an empty
-build folder) was stopped after the second flight ECO round of revision 1.2
-had stopped on a resizer error (RSZ-0074, a global route that misses a pin
-of an unviolated net, in a slew repair that had nothing left to do).
-Up to the stop it had rebuilt the base, `em`, `flight`, `em_rev11` and
-`flight_rev11` byte for byte as a rebuild of run 5's commit, and `tgm`
-(also `--release`) and `tgm-flight` passed. On its databases, sign-off runs
-by hand with `--record` gave SIGNOFF PASS for `tgm-rev12` (24.90 mW) and,
-with `flight_rev12` made again by the fixed round, `tgm-rev12-flight`
-(24.90 mW), both under the 30.0 mW goal.
-`eco/eco_round.tcl` now runs that last slew repair only when timing repair
-changed a cell. The script is one of release 1.0's ECO stages, so the next
-`make signoff` rebuilds every ECO stage of every release.
+**Releases 1.0, 1.1 and 1.2 are signed off.** Sign-off run 6
+(`runs/signoff_run_6.rst`) built the six steppings and their hand-off views
+with `make signoff SIGNOFF_FLAGS=--release` on a clean clone, with the
+locked limits beside it, an empty home folder and the pinned eight threads:
+a first call at commit 6d5bf5d, and a second at 3f945c5 that redid the
+hand-off views after revision 1.2's joined SDC had missed its 1 ps check
+(revision 1.2 now hands off one SDC for each mode and corner). It gave
+SIGNOFF PASS with `--release` for `tgm`,
+`tgm-flight`, `tgm-rev11`, `tgm-rev11-flight`, `tgm-rev12` and
+`tgm-rev12-flight`, every figure equal to its row of `runs/signoff.csv`,
+and every own check and hand-off check passed on all six. Revision 1.2
+draws 24.90 mW on both steppings, under its 30.0 mW goal. The run kept the
+base flows of its first attempt (same inputs) and rebuilt every ECO stage
+with the changed ECO round script; every database equals the first
+attempt's, and those of releases 1.0 and 1.1 a rebuild of sign-off run 5's
+commit, where `make signoff` with `--record` runs signed them off
+(`runs/signoff_run_5.rst`). A release run leaves the kit's extra DRC rules
+out; they passed in the `--record` runs on the same databases (run 5 for
+releases 1.0 and 1.1, the first attempt's hand runs for revision 1.2).
 
 ## Targets and results
 
 Figures from sign-off run 5 (`runs/signoff_run_5.rst`), all four steppings
-at commit 113ff7a. Setup is at the slow
-corner (1.08 V, 125 C) and hold at the fast corner.
+at commit 113ff7a; sign-off run 6 rebuilt the same databases and gave the
+same figures. Setup is at the slow corner (1.08 V, 125 C) and hold at the
+fast corner.
 
 | target | required | em | flight | em_rev11 | flight_rev11 |
 |---|---|---|---|---|---|
@@ -97,23 +92,22 @@ corner (1.08 V, 125 C) and hold at the fast corner.
 | hand-off read-back (abstract, supply netlist, timing models, SDC) | pass | pass | pass | pass | pass |
 | power, typical corner, sustained workload | no limit for releases 1.0 and 1.1 | 39.07 mW | 39.07 mW | 39.08 mW | 39.08 mW |
 
-Revision 1.2 is not signed off. Its figures below come from sign-off runs
-by hand (`signoff run ... --record`) on the databases of the first attempt
-at sign-off run 6 (commit 4ffc364, `runs/signoff_run_6.rst`), with
-`flight_rev12` made again by hand with the fixed ECO round script.
+Revision 1.2, from sign-off run 6 (`runs/signoff_run_6.rst`, commit
+6d5bf5d):
 
 | target | required | em_rev12 | flight_rev12 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS by hand, not `--release` | PASS by hand, not `--release` |
+| sign-off verdict | SIGNOFF PASS | PASS (`--release`; `--record` by hand in the first attempt) | PASS (`--release`; `--record` by hand in the first attempt) |
 | power, typical corner, sustained workload | <= 30.0 mW | 24.90 mW | 24.90 mW |
 | core clock setup slack, slow corner | >= 0 | +0.312 ns | +0.312 ns |
 | hold slack, fast corner | >= 0 with 40 ps (em) or 60 ps (flight) | +0.047 ns | +0.033 ns |
+| clock-pin slew, flip-flops | <= 150 ps | 131 ps | 131 ps |
 | cells changed | <= 3% (flight against its em) | new implementation | 27 of 35,674 (0.08%), clock tree unchanged |
 | utilisation | about 54% | 53.6% | 53.6% |
 | synthesized cells | <= 62,000 (about 31,000 planned) | 26,534 | 26,534 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.7%; 30 and 19 of 20 | same bench |
-| own checks | pass | not run in the attempt | change count and flight SDC check pass; the others not run |
-| hand-off read-back, abstract against revision 1.1 | pass | not run in the attempt | not run |
+| own checks (four-state, final, clock-pin slew, scan shift) | pass | pass | pass, and the flight SDC check |
+| hand-off read-back, abstract against revision 1.1 | pass | pass | pass |
 
 SRAM timing and power come from the kit's Liberty views, so the macro path
 and power figures are estimates. The IR-drop figure assumes chip TopMetal2
@@ -161,27 +155,27 @@ Nothing is pending in `signoff/pending`. These misses and limits stand:
   it (no point while the grid is cleared after reset, no sweep read in a
   point's cycle or the next) without proving them. Shift is covered by the
   scan shift simulation instead.
-- Revision 1.2 gives up timing margin for its gates: the accumulate loop
-  keeps +0.24 ns at the slow corner on the sign-off extraction of the
-  development build (revision 1.1: +1.05 ns), bounded by a branch into a
-  forwarding word whose gated clock arrives 0.48 ns early.
-- Revision 1.2 has no sign-off run of `make signoff` yet. The first attempt
-  at sign-off run 6 stopped at its flight ECO, and the next full run also
-  rebuilds releases 1.0 and 1.1 with the changed ECO round script, whose
-  databases it must show equal to run 5's. On this machine the six sign-off
-  runs, which take turns, took about 50 minutes each in that attempt.
-- The revision 1.2 rows of `runs/signoff.csv` come from those hand runs. The
-  own checks and hand-off views of `em_rev12` and `flight_rev12`, the
-  comparison of revision 1.2's abstract with revision 1.1's, and
-  `--release` of both revision 1.2 configurations were not run on these
-  databases.
+- Revision 1.2 gives up timing margin for its gates: setup slack at
+  sign-off is +0.312 ns at the slow corner (revision 1.1: +1.049 ns). On the
+  sign-off extraction of the development build the accumulate loop kept
+  +0.24 ns, bounded by a branch into a forwarding word whose gated clock
+  arrives 0.48 ns early.
+- The revision 1.2 rows of `runs/signoff.csv` come from the `--record`
+  runs by hand in the first attempt at sign-off run 6, on the databases
+  that run 6 built again byte for byte. Run 6's own sign-off runs were
+  release runs, which read the record and do not run the kit's extra DRC
+  rules.
+- The first flight round adds 24 slew buffers on nets within its 10% slew
+  margin of 0.8 ns, though nothing fails at its start; a hold margin of 0
+  there would have saved only its 2 hold buffers (a trial in
+  `runs/signoff_run_6.rst`). Release 1.0's flight scripts stay as they are.
 
 ## Run records
 
 | record | what it holds |
 |---|---|
 | `runs/runs.rst` | the table of runs: stage reached, slack, overflow, DRC, area |
-| `runs/signoff_run_6.rst` | the first attempt at sign-off run 6 (six steppings), stopped at the revision 1.2 flight ECO: the resizer fault and its fix, databases of releases 1.0 and 1.1 against a rebuild of run 5, and revision 1.2 sign-off runs by hand |
+| `runs/signoff_run_6.rst` | the sign-off of releases 1.0, 1.1 and 1.2 (six steppings) from one `make signoff`, the first attempt's resizer fault and its fix, databases against run 5's rebuild, and the flight hold margin trial |
 | `runs/signoff_run_5.rst` | the sign-off of releases 1.0 and 1.1 from one `make signoff`, and the reuse of a kept build folder |
 | `runs/power_analysis.rst` | power of `em_rev11` on the sustained workload, by unit, class, phase, clock gating, clock tree, sizing and SRAM access, with ranked recoveries |
 | `runs/power_rev12.rst` | revision 1.2: power estimates before routing, leaf buffer trials, margins, and the routed power beside revision 1.1's |
@@ -259,8 +253,10 @@ checkout is reused as it stands, and a changed input redoes its stage and
 every stage after it. Three steps run at a time (`SIGNOFF_JOBS`). Record
 sign-off runs take turns in a fixed order, so `runs/signoff.csv` is written
 the same way each time; release runs, which only read it, start as soon as
-their stepping is built. A stepping's own checks and hand-off views follow
-its sign-off run. A step leaves a `.pass` file only when it passed, so a second
+their stepping is built. The flags are part of each run's key, so a later
+call that builds on the runs (`make handoff-check-cases`, say) takes the
+same `SIGNOFF_FLAGS`, or it runs them again. A stepping's own checks and
+hand-off views follow its sign-off run. A step leaves a `.pass` file only when it passed, so a second
 call redoes only what failed or changed.
 
 `build/` holds every result and is never committed. CI runs `.ci/run`, which
