@@ -420,3 +420,11 @@ Not checked
   1.2's flow from synthesis were not rebuilt in this run (their inputs did
   not change since the first attempt, which built them from an empty
   folder and matched run 5's rebuild).
+* The written-SDC faults of ``make handoff-check-cases`` are planted in
+  ``em``'s joined SDC. The per-corner SDCs of revision 1.2 are read by the
+  same check, which failed on revision 1.2's joined SDCs in the first call,
+  but no fault is planted in a per-corner SDC.
+* The ``tgm`` release run of the first call was lost to the mistaken call
+  of ``make handoff-check-cases`` (Bad inputs); the figures and verdict
+  above are those of its rerun, equal to the first call's as read before
+  the loss.
