@@ -33,6 +33,7 @@ include scripts/handoff.mk
 include eco/eco.mk
 include eco/rev11.mk
 include eco/rev12.mk
+include eco/spare.mk
 include scripts/equiv.mk
 include tests/regs_model.mk
 include scripts/power_analysis.mk

@@ -142,6 +142,11 @@ foreach inst [plan::macros] {
 report_checks -path_delay min -scenes fast -to [concat {*}$write_pins] -format end -group_path_count 16 \
   >> $::env(REPORTS_DIR)/4_sram_clocks_before_repair.rpt
 
+# Steps of a variant's own on the built tree, ahead of repair
+if { [env_var_exists_and_non_empty TREE_STEPS_TCL] } {
+  source $::env(TREE_STEPS_TCL)
+}
+
 # Timing repair
 # Setup and hold at both corners. Hold repair adds delay only where setup has
 # room, which keeps it off the accumulate loop where that loop is short of time.

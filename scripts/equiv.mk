@@ -40,11 +40,12 @@ $(PYTHON) scripts/equiv/gates.py convert $(4)_rtl.il $(4).il --name $(5) --hold 
   --report $(4)_gates.tsv $(6)
 endef
 
-# $(call equiv_prove,GATE_NETLIST,FOLDER) proves the converted netlist of
-# revision 1.2 equal to revision 1.1's, register by register.
+# $(call equiv_prove,GATE_NETLIST,FOLDER[,GOLD_NETLIST,GOLD_LABEL,GATE_LABEL])
+# proves the converted netlist of revision 1.2 (or the gate netlist given)
+# equal to revision 1.1's (or the gold netlist given), register by register.
 define equiv_prove
 mkdir -p $(2); \
-cp $(EQUIV_WORK)/gold.il $(2)/gold.il; \
+cp $(or $(3),$(EQUIV_WORK)/gold.il) $(2)/gold.il; \
 if test $(1) != $(2)/gate.il; then cp $(1) $(2)/gate.il; fi; \
 EQUIV_WORK=$(2) timeout 600 yosys -q -l $(2)/equiv.log -c scripts/equiv/equiv.tcl > /dev/null 2>&1; \
 status=$$?; \
@@ -52,7 +53,7 @@ grep -aE '^ *Of those cells' $(2)/equiv.log | sed 's/^ */EQUIV equivalence: /'; 
 grep -aE '^ *Unproven \$$equiv' $(2)/equiv.log | awk '{print $$4}' | sed 's/^\\//; s/_gold$$//' | sort | uniq -c | \
   sort -rn | head -n 8 | awk '{print "EQUIV unproven: " $$2 ", " $$1 " bits"}'; \
 $(PYTHON) scripts/equiv/gates.py compare $(2)/gold_clean.il $(2)/gate_clean.il \
-  --labels "revision 1.1" "revision 1.2" || status=1; \
+  --labels "$(or $(4),revision 1.1)" "$(or $(5),revision 1.2)" || status=1; \
 if test $$status != 0 || ! grep -qaE 'Of those cells .* 0 are unproven' $(2)/equiv.log; then \
   echo "EQUIV FAIL: the equivalence is not proven, see $(2)/equiv.log"; exit 1; \
 fi
@@ -125,3 +126,36 @@ rev12-equiv-cases: rev11-src rev12-src $(EQUIV_WORK)/gold.il
 	  grep -qaE 'failed assertion tgm_mapport\..* at scripts/equiv/mapport_loads\.sv' $$work/result.log || \
 	  { echo "EQUIV case word_used_unloaded: rejected for another reason"; exit 1; }; \
 	echo "EQUIV case word_used_unloaded rejected as expected"
+
+# Release 1.3 base against revision 1.2, gate for gate, since the base moves
+# no clock gate. Only the revision field's tie cells are new. A planted change
+# of the revision must fail it.
+SPARE_EQUIV_CASE = tests/cases/equiv_spare_revision_changed.patch
+
+.PHONY: spare-equiv spare-equiv-cases
+
+$(EQUIV_WORK)/revision_1_2_gold.il: $(REV12_WORK)/design.json scripts/equiv.mk scripts/equiv/read.tcl scripts/equiv/gates.py
+	@mkdir -p $(EQUIV_WORK)
+	@$(call equiv_netlist,$(REV12_WORK)/design.json,tgm,,$(EQUIV_WORK)/revision_1_2_plain,gold,) && \
+	  mv $(EQUIV_WORK)/revision_1_2_plain.il $@
+
+spare-equiv: rev12-src spare-src $(EQUIV_WORK)/revision_1_2_gold.il
+	@$(call equiv_netlist,$(SPARE_WORK)/design.json,tgm,,$(EQUIV_WORK)/spare_base,gate,)
+	@$(call equiv_prove,$(EQUIV_WORK)/spare_base.il,$(EQUIV_WORK)/spare_proof,$(EQUIV_WORK)/revision_1_2_gold.il,revision 1.2,release 1.3 base)
+	@echo "EQUIV PASS: the release 1.3 base equals revision 1.2"
+
+spare-equiv-cases: rev12-src spare-src $(EQUIV_WORK)/revision_1_2_gold.il
+	@work=$(EQUIV_CASE_WORK)/spare_revision_changed; \
+	rm -rf $$work; mkdir -p $$work; cp -r $(SPARE_SRC) $$work/src; \
+	patch -d $$work/src -p1 -N --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$(SPARE_EQUIV_CASE) \
+	  < /dev/null > $$work/patch.log 2>&1 || \
+	  { cat $$work/patch.log; echo "EQUIV case: $(SPARE_EQUIV_CASE) does not apply"; exit 1; }; \
+	$(PYTHON) -c "$$rev11_design_json" $$work/src $$work/design.json; \
+	$(call equiv_netlist,$$work/design.json,tgm,,$$work/gate,gate,) || exit 1; \
+	( $(call equiv_prove,$$work/gate.il,$$work,$(EQUIV_WORK)/revision_1_2_gold.il,revision 1.2,release 1.3 base) ) \
+	  > $$work/result.log 2>&1; status=$$?; \
+	cat $$work/result.log; \
+	if test $$status = 0; then echo "EQUIV case spare_revision_changed: the planted fault was accepted"; exit 1; fi; \
+	grep -qaE '^EQUIV unproven: u_regs\.read_data, ' $$work/result.log || \
+	  { echo "EQUIV case spare_revision_changed: rejected for another reason"; exit 1; }; \
+	echo "EQUIV case spare_revision_changed rejected as expected"

@@ -1,0 +1,95 @@
+# Release 1.3 base on the built tree: spare flip-flops and gates held, forwarding
+# words balanced against the loop's launch registers
+
+# Spare flip-flops and clock gates
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_*_flop_* [$inst getName]] || [string match spare_*_gate [$inst getName]] } {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 978 "Held $held spare flip-flops and clock gates on the built tree."
+
+# Forwarding words
+# The tree builder balances a gated branch against the free ones only to
+# about 0.3 ns here, and the forwarding words end the loop. Each gate's
+# branch is delayed behind buffers at its output until the mean clock
+# arrival at its words lies within 0.1 ns of that at the registers that
+# launch the worst paths into them, at the slow corner.
+set corner slow
+set tolerance 0.1
+set step_limit 8
+set block [ord::get_db_block]
+set buffers 0
+
+proc balance_mean { pins corner } {
+  set times {}
+  foreach pin $pins {
+    set time [clocks::arrival $pin $corner]
+    if { $time ne "" } {
+      lappend times $time
+    }
+  }
+  if { [llength $times] == 0 } {
+    return ""
+  }
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+
+set report [open $::env(REPORTS_DIR)/4_cts_forwarding.rpt w]
+foreach bank {0 1} {
+  foreach word {newer older} {
+    set gate [$block findInst "u_accum/g_bank\\\[$bank\\\].u_${word}_gate/u_cell"]
+    if { $gate eq "NULL" } {
+      utl::error FLW 979 "No clock gate of the $word words of bank $bank."
+    }
+    set words [get_pins -quiet "u_accum/g_bank\\\[$bank\\\].${word}_word*/CLK"]
+    if { [llength $words] != 64 } {
+      utl::error FLW 980 "Bank $bank has [llength $words] $word word clock pins, not 64."
+    }
+
+    clocks::refresh
+    set launch {}
+    foreach path [find_timing_paths -path_delay max -scenes $corner -to [get_pins -quiet "u_accum/g_bank\\\[$bank\\\].${word}_word*/D"] \
+        -group_path_count 100 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      if { ![string match "*.${word}_word*" [get_full_name $start]] && [get_property $start direction] eq "input" } {
+        lappend launch $start
+      }
+    }
+    set launch [lsort -unique $launch]
+    if { [llength $launch] == 0 } {
+      utl::error FLW 981 "No register launches a path into the $word words of bank $bank."
+    }
+
+    for { set step 0 } { $step <= $step_limit } { incr step } {
+      clocks::refresh
+      set capture_mean [balance_mean $words $corner]
+      set launch_mean [balance_mean $launch $corner]
+      set gap [expr { $launch_mean - $capture_mean }]
+      puts $report [format "bank %d %s words: step %d, words at %.3f ns, %d launch registers at %.3f ns, gap %+.3f ns" \
+        $bank $word $step $capture_mean [llength $launch] $launch_mean $gap]
+      if { $gap <= $tolerance || $step == $step_limit } {
+        break
+      }
+      set gated [[$gate findITerm GCLK] getNet]
+      set loads [lmap iterm [clocks::loads $gated] { clocks::sta_pin $iterm }]
+      lassign [clocks::position [$gate findITerm GCLK]] x y
+      insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -load_pins $loads -buffer_name clkbalance_$buffers -net_name clknet_balance_$buffers
+      foreach net [$block getNets] {
+        if { [string match clknet_balance_$buffers* [$net getName]] } {
+          $net setSigType CLOCK
+        }
+      }
+      incr buffers
+      estimate_parasitics -placement
+    }
+    if { $gap > $tolerance } {
+      utl::warn FLW 982 [format "Bank %d %s words still %.3f ns early after %d buffers." $bank $word $gap $step_limit]
+    }
+  }
+}
+close $report
+utl::info FLW 983 "Balanced the forwarding words behind $buffers buffers."
