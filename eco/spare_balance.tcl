@@ -44,18 +44,26 @@ foreach bank {0 1} {
     if { $gate eq "NULL" } {
       utl::error FLW 979 "No clock gate of the $word words of bank $bank."
     }
-    set words [get_pins -quiet "u_accum/g_bank\\\[$bank\\\].${word}_word*/CLK"]
+    set words {}
+    set data {}
+    foreach inst [$block getInsts] {
+      if { [string match "u_accum/g_bank\\\[$bank\\\].${word}_word*" [string map {\\ {}} [$inst getName]]]
+           && [$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL" } {
+        lappend words [clocks::sta_pin [$inst findITerm CLK]]
+        lappend data [clocks::sta_pin [$inst findITerm D]]
+      }
+    }
     if { [llength $words] != 64 } {
       utl::error FLW 980 "Bank $bank has [llength $words] $word word clock pins, not 64."
     }
 
     clocks::refresh
     set launch {}
-    foreach path [find_timing_paths -path_delay max -scenes $corner -to [get_pins -quiet "u_accum/g_bank\\\[$bank\\\].${word}_word*/D"] \
+    foreach path [find_timing_paths -path_delay max -scenes $corner -to $data \
         -group_path_count 100 -endpoint_path_count 1] {
-      set start [get_property $path startpoint]
-      if { ![string match "*.${word}_word*" [get_full_name $start]] && [get_property $start direction] eq "input" } {
-        lappend launch $start
+      set start [sta::sta_to_db_inst [[get_property $path startpoint] instance]]
+      if { $start ne "NULL" && ![string match "*.${word}_word*" [$start getName]] && [$start findITerm CLK] ne "NULL" } {
+        lappend launch [clocks::sta_pin [$start findITerm CLK]]
       }
     }
     set launch [lsort -unique $launch]

@@ -69,9 +69,8 @@ proc spare::tie { cluster polarity pins x y } {
   lassign $cell master output
   set index 0
   for { set first 0 } { $first < [llength $pins] } { incr first $fanout } {
-    set name ${cluster}_tie${polarity}_$index
-    set tie [instance $name $master $x $y]
-    set net [net $name]
+    set tie [instance ${cluster}_tie${polarity}_$index $master $x $y]
+    set net [net ${cluster}_[expr { $polarity eq "lo" ? "low" : "high" }]_$index]
     [$tie findITerm $output] connect $net
     foreach iterm [lrange $pins $first [expr { $first + $fanout - 1 }]] {
       $iterm connect $net

@@ -60,9 +60,11 @@ FLOW_STAGE_BEFORE_finish = route
 $(FLOW_KEYS)/synth.key: FORCE $(KEY_DIR)/tools.key
 	$(call write_key,$(FLOW_STAGE_INPUTS_synth) $(KEY_DIR)/tools.key,$(FLOW_SETTINGS))
 
+# A stage's input list is read when the key is written, so that the files
+# that a variant's make file adds after this one count too.
 define flow_key
 $(FLOW_KEYS)/$(1).key: FORCE $(FLOW_KEYS)/$(FLOW_STAGE_BEFORE_$(1)).key
-	$$(call write_key,$(FLOW_STAGE_INPUTS_$(1)) $(FLOW_KEYS)/$(FLOW_STAGE_BEFORE_$(1)).key,)
+	$$(call write_key,$$(FLOW_STAGE_INPUTS_$(1)) $(FLOW_KEYS)/$(FLOW_STAGE_BEFORE_$(1)).key,)
 endef
 $(foreach stage,$(filter-out synth,$(FLOW_STAGES)),$(eval $(call flow_key,$(stage))))
 

@@ -59,13 +59,17 @@ def combinational_model(name, body):
 
 
 def scan_flop_model(name):
+    # sg13g2_sdfrbp (the spare flip-flops) has Q_N beside Q
+    inverted = [] if name.startswith("sg13g2_sdfrbpq") else ["  assign Q_N = ~Q;"]
+    outputs = "output reg Q" + ("" if not inverted else ", output wire Q_N")
     return "\n".join([
-        f"module {name} (input wire CLK, input wire D, input wire SCD, input wire SCE, input wire RESET_B, output reg Q);",
+        f"module {name} (input wire CLK, input wire D, input wire SCD, input wire SCE, input wire RESET_B, {outputs});",
         "  always @(posedge CLK or negedge RESET_B)",
         "    if (!RESET_B)",
         "      Q <= 1'b0;",
         "    else",
         "      Q <= SCE ? SCD : D;",
+        *inverted,
         "endmodule",
     ])
 
@@ -97,7 +101,7 @@ def prepare(args):
     for name in sorted({cell for cell, _, _ in instances if cell.startswith("sg13g2_")}):
         if name not in library:
             fail(f"{name} is not in {args.liberty}")
-        if name.startswith("sg13g2_sdfrbpq"):
+        if name.startswith("sg13g2_sdfrbp"):
             models.append(scan_flop_model(name))
         elif name.startswith("sg13g2_slgcp"):
             models.append(clock_gate_model(name))
