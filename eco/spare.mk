@@ -80,8 +80,40 @@ $(ECO_RESULTS)/em_rev12_spare/6_final.odb: $(ECO_KEYS)/em_rev12_spare.key
 	$(MAKE) --no-print-directory -j1 eco-round ECO_START=em_rev12_spare_2 ECO_TARGET=em_rev12_spare ECO_SDC=$(EM_SDC) \
 	  ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.0
 
-# Own checks of the base, against its patched RTL, synthesis and chains
+# Own checks of the base, against its patched RTL, synthesis and chains,
+# and its spare cells against the placed base
 spare-checks: spare-src
+	@status=0; \
 	$(MAKE) --no-print-directory -j1 -k checks CHECK_VARIANT=em_rev12_spare \
 	  CHECK_DESIGN_JSON=$(SPARE_WORK)/design.json FOURSTATE_NETLIST=$(SPARE_RESULTS)/1_2_yosys.v \
-	  SCAN_CHAINS=$(SPARE_REPORTS)/scan_chains.txt
+	  SCAN_CHAINS=$(SPARE_REPORTS)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory -j1 spare-check CHECK_VARIANT=em_rev12_spare || status=1; \
+	exit $$status
+
+# Spare cells of a stepping (CHECK_VARIANT): none lost, moved or of another
+# master since placement, and the table by master
+.PHONY: spare-check spare-check-cases
+
+spare_check_env = SPARE_PLACED=$(SPARE_RESULTS)/3_place.odb SPARE_ODB=$(CHECK_RESULTS)/6_final.odb
+
+spare-check:
+	@$(call check_run,SPARE,spare,$(spare_check_env) $(CHECK_OPENROAD) eco/spare_check.tcl)
+
+spare-check-cases:
+	@$(call check_case,SPARE,spare_removed, \
+	  $(spare_check_env) SPARE_FAULT=tests/cases/spare_removed.tcl $(CHECK_OPENROAD) eco/spare_check.tcl, \
+	  spare_regs_core_0_nor4_0 .* is gone)
+
+# Picture of a stepping with its spare clusters marked
+SPARE_PICTURE_ODB ?= $(ECO_RESULTS)/em_rev12_spare/6_final.odb
+SPARE_PICTURE_PNG ?= $(CURDIR)/build/pictures/spare_clusters.png
+
+.PHONY: spare-picture
+
+spare-picture:
+	mkdir -p $(dir $(SPARE_PICTURE_PNG))
+	$(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(SPARE_FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	  FLOW_VARIANT=$(SPARE_VARIANT) DESIGN_JSON=$(CURDIR)/$(SPARE_WORK)/design.json SHELL=/bin/bash \
+	  run RUN_SCRIPT=$(CURDIR)/eco/spare_picture.tcl RUN_LOG_NAME_STEM=spare_picture \
+	  OPENROAD_CMD='$$(OPENROAD_EXE) -gui $$(OPENROAD_ARGS)' QT_QPA_PLATFORM=offscreen \
+	  PICTURE_ODB=$(SPARE_PICTURE_ODB) PICTURE_PNG=$(SPARE_PICTURE_PNG)

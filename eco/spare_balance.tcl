@@ -1,26 +1,18 @@
-# Release 1.3 base on the built tree: spare flip-flops and gates held, forwarding
-# words balanced against the loop's launch registers
+# Forwarding words of the release 1.3 base balanced against the loop's
+# launch registers on the built tree, and the margin of the repair after it
+# The spare flip-flops and clock gates are left free. Hold repair stops
+# with RSZ-3009 when every load that it would buffer is a dont_touch pin,
+# and chain and scan-enable nets end on those pins.
 
-# Spare flip-flops and clock gates
-set held 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match spare_*_flop_* [$inst getName]] || [string match spare_*_gate [$inst getName]] } {
-    $inst setDoNotTouch 1
-    incr held
-  }
-}
-utl::info FLW 978 "Held $held spare flip-flops and clock gates on the built tree."
-
-# Forwarding words
 # The tree builder balances a gated branch against the free ones only to
 # about 0.3 ns here, and the forwarding words end the loop. Each gate's
 # branch is delayed behind buffers at its output until the mean clock
 # arrival at its words lies within 0.1 ns of that at the registers that
 # launch the worst paths into them, at the slow corner.
+set block [ord::get_db_block]
 set corner slow
 set tolerance 0.1
 set step_limit 8
-set block [ord::get_db_block]
 set buffers 0
 
 proc balance_mean { pins corner } {
@@ -101,3 +93,11 @@ foreach bank {0 1} {
 }
 close $report
 utl::info FLW 983 "Balanced the forwarding words behind $buffers buffers."
+
+# Repair margin
+# The tree's hold repair put 3.3 ns of delay cells on the loop into B_DIN,
+# on segments that a lower bit's short path shares, and left the loop at
+# +0.55 ns with B_DIN[29] holding by +0.41 ns. A setup margin of 0.6 ns keeps
+# hold buffers off paths with less setup slack than that and brought the
+# loop back to +1.20 ns on the tree trial, with hold at B_DIN unchanged.
+set ::env(SETUP_SLACK_MARGIN) 0.6

@@ -271,9 +271,9 @@ global_connect
 set ::tie_hold 1
 source [file join [file dirname [info script]] spare_ties.tcl]
 
-# Combinational spares and ties are held now. The flip-flops and clock
-# gates stay free until the clock tree is built, because the tree builder
-# stops on a dont_touch sink (ODB-0370).
+# Combinational spares and ties are held. The flip-flops and clock gates
+# stay free, because the tree builder stops on a dont_touch sink (ODB-0370)
+# and hold repair on a net whose loads are all dont_touch (RSZ-3009).
 set held 0
 foreach inst $spare::cells {
   if { [[$inst getMaster] getName] ni [list $spare::flop_master $spare::gate_master] } {
