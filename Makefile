@@ -34,6 +34,7 @@ include eco/eco.mk
 include eco/rev11.mk
 include eco/rev12.mk
 include eco/spare.mk
+include eco/rev13.mk
 include scripts/equiv.mk
 include tests/regs_model.mk
 include scripts/power_analysis.mk

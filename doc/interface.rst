@@ -414,7 +414,8 @@ arrives through the status crossing. Writing 1 to it clears it, and writing
 so the bit stays set and no map goes unreported. ``apb_irq`` is registered
 from the next values of ``IRQ_STATUS`` and ``IRQ_ENABLE``, so it follows a
 set, a clear or an enable write at the same edge as the register. Revision
-1.1 adds bit 1, configuration taken (see Revision 1.1).
+1.1 adds bit 1, configuration taken (see Revision 1.1), and revision 1.3
+bit 2, points dropped (see Revision 1.3).
 
 Configuration transfer
 ----------------------
@@ -712,3 +713,133 @@ enable write at the same edge as the register.
    * - both
      - The block starts as after power-up, and bit 1 is set when the core
        has taken the reset values.
+
+Revision 1.3
+------------
+
+Revision 1.3 adds an interrupt for "points dropped", so that flight software
+learns that a frame lost points without polling ``FRAME_POINTS``. Everything
+not listed here is as in revision 1.1, whose function revision 1.2 and the
+release 1.3 base keep, and all of them share the ports and the layout
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 24 40
+
+   * - address
+     - name
+     - access
+     - reset value
+     - fields in revision 1.3
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5447_4D03
+     - block identifier and revision (0x5447_4D02 in revisions 1.1 and
+       1.2)
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [0] map done, [1] configuration taken, [2] points dropped
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] map done, [1] configuration taken, [2] points dropped
+
+``IRQ_STATUS[2]`` is set at the ``clk_apb`` edge at which the map-done flag
+of a completed map arrives through the status crossing, which is the edge
+that sets bit 0 for that map, when the frame that the map was built from
+dropped at least one point. A point is dropped when it falls outside the
+grid in x or y, as counted in ``FRAME_POINTS[31:16]``, and the last point of
+a frame counts too. Map n is built from frame n, the n-th frame taken since
+the core reset. The flag of a map whose frame dropped nothing leaves bit 2
+as it is, and bit 2 is set only at an edge at which a map-done flag arrives.
+Writing 1 to bit 2 clears it, and writing 0 has no effect. Bits 0 and 1 are
+unchanged. ``apb_irq`` is registered from the next values of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` and is high while any of the three bits is
+set and enabled, so it follows a set, a clear or an enable write at the same
+edge as the register.
+
+For example, frame 5 has 40 points, of which the one at x = 3,300 mm is
+outside the grid, so ``FRAME_POINTS`` reads 0x0001_0028. When map 5
+completes, bits 0 and 2 are set at one edge. Frame 6 drops nothing, and map
+6 sets bit 0 only, so bit 2 stays as software left it.
+
+Software must write unlisted bits as zero, as before. It sets
+``IRQ_ENABLE[2]`` only where ``ID[7:0]`` is 3 or more, because bit 2 does
+nothing in earlier revisions. A driver of revision 1.1 or 1.2 that tests
+``IRQ_STATUS`` as a whole fails on revision 1.3, because bit 2 is set after
+every map whose frame dropped points, whether or not it is enabled, so drivers
+test and clear the bits they know one by one.
+
+The next frame can be taken as soon as the sweep has read and cleared every
+cell, while the last patches of the previous map are still solved and
+merged. A short frame can therefore end before that map completes, and the
+status image that carries the map's done flag can already show the new
+frame's ``FRAME_POINTS``. Bit 2 does not follow that image. It always
+reports the frame that the completed map was built from, so
+``FRAME_POINTS`` read after bit 2 is set can belong to a later frame.
+
+.. list-table:: Frame n+1 and the report of map n
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - frame n dropped points, and a short frame n+1 that dropped none
+       ends before map n completes
+     - Bit 2 is set with map n's flag, although the image that carries the
+       flag can show frame n+1's ``FRAME_POINTS`` with no drops. Map n+1's
+       flag leaves bit 2 as it is.
+   * - frame n dropped none, and a short frame n+1 that dropped points
+       ends before map n completes
+     - Map n's flag leaves bit 2 as it is, although the image that carries
+       the flag can show frame n+1's drops. Bit 2 is set with map n+1's
+       flag.
+   * - either of these, with frame n+1 ending after map n completes
+     - the same outcomes
+   * - frames n and n+1 both dropped points, in either order of frame end
+       and map completion
+     - bit 2 is set with each map's flag
+   * - neither frame dropped points
+     - neither flag sets bit 2
+
+.. list-table:: Where the new bit's set and clear meet
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - the flag of a map whose frame dropped points and a write of 1 to
+       ``IRQ_STATUS[2]`` at one edge
+     - the bit stays set, as bit 0 does, so no dropped frame goes
+       unreported
+   * - a write of 1 to ``IRQ_STATUS[2]`` at the edge of the flag of a map
+       whose frame dropped nothing
+     - the bit is cleared
+   * - a read of ``IRQ_STATUS`` and a set of bit 2
+     - A read returns the register as it stood before the edge that ends
+       its setup phase, so a set at that edge or later shows in the next
+       read. Software clears only the bits that its read returned set.
+
+.. list-table:: Resets and the new bit
+   :header-rows: 1
+   :widths: 15 85
+
+   * - reset
+     - effect on ``IRQ_ENABLE[2]`` and ``IRQ_STATUS[2]``
+   * - ``rst_apb_n``
+     - Both return to 0 with the other registers. A map that completes
+       during the reset sets bit 0 after it, and bit 2 with it when its
+       frame dropped points.
+   * - ``rst_core_n``
+     - Both are kept. The frame and the map in progress are lost, and
+       nothing reports their drops later. A flag that is in the status
+       crossing when the register side sees the core reset may or may not
+       set bit 0, and bit 2 then follows bit 0 for that map. The order is
+       free.
+   * - both
+     - The block starts as after power-up.

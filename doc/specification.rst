@@ -1279,3 +1279,183 @@ in the revision 1.2 power record. The function is held by the locked bench
 on the patched RTL and its netlists, the register-side model comparison, and
 an equivalence proof of the patched RTL, with every gate read as a load
 enable, against revision 1.1's.
+
+Release 1.3 base
+----------------
+
+The release 1.3 base (``em_rev12_spare``) is a new implementation of revision
+1.2 from synthesis. It has revision 1.2's function and ``ID`` and release
+1.0's outline, pins, macros, grid and scan, and it adds two things that let a
+later change be made in the metal layers alone: a revision field built from
+tie cells, and clusters of spare cells spread over the logic. The RTL change
+after the freeze (``eco/rev_1_2_spare_rtl.patch`` on a copy of revision
+1.2's RTL) is the revision field of the release 1.3 plan. ``make
+spare-equiv`` proves the patched RTL equal to revision 1.2's, register for
+register.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Each bit of ``ID[7:0]`` comes from its own ``tgm_rev_tie`` block, which holds
+one ``sg13g2_tiehi`` and one ``sg13g2_tielo``. The register file takes the
+bit from the cell that ``ID_VALUE`` selects, and the other cell drives
+nothing. A new revision moves the bit's net from one cell to the other.
+Synthesis keeps the blocks (``keep_hierarchy``), and the flow holds the 16
+cells ``dont_touch`` while it gives every tied pin a tie cell of its own and
+drops dead logic at the floorplan, and again from placement on. In between
+they are let go, because the grid does not connect the supply pins of a
+``dont_touch`` cell.
+
+Spare cells
+~~~~~~~~~~~
+
+``eco/spare_cells.tcl`` runs after global placement, before the chains are
+stitched. It places the clusters at positions taken from the placed design:
+
+* two clusters on ``clk_apb`` beside the centroid of ``u_regs``, and two on
+  ``clk_core`` beside that of ``u_regs.u_core``, with two extra NAND4 and
+  NOR4 each for the OR of a 16-bit count;
+* one cluster on ``clk_core`` at the centroid of the cells of each 175 um
+  bin that cells fill to a fifth or more, clear of the macro halos, the bank
+  channels and the register clusters;
+* a small cluster without flip-flops at the mouth of each bank channel.
+
+A full cluster holds the cells below. Every spare input is tied, and each tie
+cell holds at most eight pins (the kit's fanout limit), so a cluster has
+five tie-low cells and one tie-high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - master
+     - per cluster
+     - use in a change
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - general logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - general logic, enables
+   * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 1 each (3 beside ``u_regs.u_core``)
+     - wide AND and OR
+   * - ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - fanout and slew repair, hold repair
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - registers, already in the scan chains
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - the spare flip-flops' clock
+
+The spare flip-flops hang on their cluster's gate, whose clock input is a sink
+of the tree. The gate's enable and test enable are both on ``scan_en``, so
+the flip-flops are clocked in shift and not in function mode. The plan tied
+the enable low, but the timer turns a clock gate's clock arc off when its
+enable is constant, whatever its test enable. With a tie the flip-flops had
+no clock in the flow, which stopped placement on unclocked chain inputs, and
+would have had none in shift mode either. The flip-flops' D is tied low and
+their reset tied high. Stitched by position, they sit in the chains like any
+other flip-flop, and no chain ends on one, because a chain ends on a
+flip-flop that the functional reset clears. A change connects the gate's
+enable, and a flip-flop's D and reset, by metal.
+
+The combinational spares and the ties are set ``dont_touch`` when they are
+placed. The flip-flops and the gates are left free. They are sinks of the
+tree, and the tree builder stops on a ``dont_touch`` sink (ODB-0370). After
+the tree, hold repair stops (RSZ-3009) when every load that it would buffer
+on a net is a ``dont_touch`` pin, which the chain net into a held spare
+flip-flop is. Repair can at most resize them, since no flow step removes a
+flip-flop or a clock gate, and the spare table is read on the routed base.
+
+Forwarding words
+~~~~~~~~~~~~~~~~
+
+In revision 1.2 the capture clock of ``g_bank[b].newer_word*`` arrives
+0.48 ns before the launch clock of the loop branch into it, which bounds the
+block at +0.312 ns. The tree builder balances a gated branch against the free
+ones only to about 0.3 ns at this size. After the tree, ahead of repair,
+``eco/spare_balance.tcl`` takes each forwarding-word gate (``u_newer_gate``
+and ``u_older_gate`` of both banks), finds the registers that launch the 100
+worst setup paths into its words, and puts ``sg13g2_buf_8`` buffers after
+the gate's output until the mean clock arrival at its 64 words lies within
+0.1 ns of that at those registers at the slow corner. The arrivals at every
+step are in ``4_cts_forwarding.rpt``. On the base's tree every forwarding
+word group already arrives after its launch registers on the flow's wire
+estimate, so no buffer was needed there. The skew at sign-off is in the
+base's run record.
+
+Revision 1.3
+------------
+
+Revision 1.3 adds the points-dropped interrupt and reads 0x5447_4D03 from
+``ID``. Its registers are given in the interface description. The RTL
+changes after the freeze come from the implementation plan's release 1.3
+section, which adds the revision field, and from the revision 1.3 change
+request, which adds this interrupt. The change is a patch
+(``eco/rev_1_3_rtl.patch``) on a copy of the release 1.3 base's RTL, and
+``ID_VALUE`` is still the one switch of the revision field.
+
+Bit 2 must report the frame that the completed map was built from, and not
+the status image that carries the map's done flag. That image can already
+hold the next frame's ``FRAME_POINTS``, because the intake reopens at
+``sweep_done``, while the solver and the merge still work on the map's last
+patches. We therefore take the dropped state with the working configuration
+at sweep start and carry it beside the done flag. ``frame_dropped`` in
+``u_intake`` is loaded at the edge at which the last point of a frame leaves
+the intake (``u_frame_gate``). The frame-end marker then takes three more
+edges through the accumulator to ``frame_end`` and one to ``frame_pending``,
+so ``sweep_start`` comes in the fifth cycle after that load at the earliest,
+or later while the previous map is busy. ``frame_dropped`` changes next at
+the last point of the following frame, which the intake takes only after
+this sweep's ``sweep_done``. At every ``sweep_start`` it therefore holds
+the count of the frame being swept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 14 36
+
+   * - register
+     - clock
+     - reset
+     - loaded
+   * - ``u_regs.u_core.sweep_dropped``
+     - clk_core, behind ``u_working_gate``
+     - core, to 0
+     - at ``sweep_start``, with the OR of the 16 bits of ``frame_dropped``
+   * - ``u_regs.u_core.dropped_pending``
+     - clk_core
+     - core, to 0
+     - every edge, set by ``map_done`` when ``sweep_dropped`` is set and
+       cleared by ``status_load``, as ``done_pending``
+   * - ``u_regs.u_core.status_hold_dropped``
+     - clk_core, behind ``u_status_hold_gate``
+     - none
+     - at ``status_load``, from ``dropped_pending``, with the other
+       ``status_hold_*`` registers
+   * - ``u_regs.irq_status[2]``
+     - clk_apb
+     - APB, to 0
+     - every edge, set by ``status_capture`` with ``status_hold_dropped``
+       and cleared by a write of 1, the set winning
+   * - ``u_regs.irq_enable[2]``
+     - clk_apb, behind ``u_irq_enable_gate``
+     - APB, to 0
+     - at a write of ``IRQ_ENABLE``, from ``apb_pwdata[2]``
+
+``sweep_dropped`` holds from one sweep start to the next, and the next
+sweep starts in the cycle after ``map_done`` of the current map at the
+earliest, so the pending flag always takes the value of the map that
+completes.
+``status_hold_dropped`` is held data of the status crossing like
+``status_hold_done``, copied under ``status_capture``, and
+``dropped_pending`` is set only with ``done_pending``, so bit 2 is set only
+at an edge at which a map-done flag arrives. ``apb_irq`` is registered from the next
+values of all three bits and enables.
+
+The change is later built as a metal-only ECO on the spare cells of the
+routed base, and the patched RTL is synthesised (``make rev13-synth``) as
+the netlist that the ECO is proved against.

@@ -130,6 +130,7 @@ class Replay:
         self.model = module.TgmModel(units)
         self.revision_1_1 = hasattr(self.model, "take_image")
         self.irq_bits = getattr(module, "IRQ_BITS", 1)
+        self.dropped_bit = getattr(module, "IRQ_POINTS_DROPPED", 0)
         self.mapped = {value for name, value in vars(module).items() if name.startswith("REG_")}
         self.config_addresses = set(module.CONFIG_REGISTERS) | {module.REG_MOTION}
         self.sweep_ns = SWEEP_SHARE * module.CELLS * module.CYCLES_PER_CELL[units] * CORE_PERIOD_NS
@@ -167,6 +168,7 @@ class Replay:
         self.takes = 0
         self.takes_free = 0
         self.maps = 0
+        self.maps_dropped = 0
         self.resets = {"apb": 0, "core": 0}
         self.mismatches = []
 
@@ -363,19 +365,23 @@ class Replay:
             while self.low < len(self.snapshots) - 1 and self.snapshots[self.low].placeholder:
                 self.low += 1
             if done:
+                # Points dropped comes with the flag of a map whose frame
+                # dropped points, so it is as free as the flag.
                 if window or self.core_low:
                     if self.frame_pending:
                         self.model.sweep()
                         self.frame_pending = False
-                    self.irq_free |= 1
+                    self.irq_free |= 1 | self.dropped_bit
                 elif not self.frame_pending:
                     self.miss("map done reported with no frame ended")
                 else:
+                    dropped = self.dropped_bit if self.model.frame_dropped else 0
                     self.model.sweep()
                     self.maps += 1
+                    self.maps_dropped += 1 if dropped else 0
                     self.frame_pending = False
                     self.map_ahead = False
-                    self.irq_free &= ~1
+                    self.irq_free &= ~(1 | dropped)
                     self.snapshots = [self.snapshot()]
                     self.low = 0
 
@@ -507,10 +513,11 @@ def main():
             print(f"{path}: {text}")
         if len(run.mismatches) > 20:
             print(f"{path}: {len(run.mismatches) - 20} more differences")
+        dropped = f" ({run.maps_dropped} with points dropped)" if run.dropped_bit else ""
         print(f"{path}: {run.compared} edges compared, {run.skipped} with a free outcome "
               f"({run.status_free} in STATUS[1:0] or apb_pready), {run.busy_clears} busy clears, "
               f"{run.reads} reads ({run.reads_free} free), {run.writes} writes, "
-              f"{run.takes} transfers taken ({run.takes_free} in a core reset window), {run.maps} maps, "
+              f"{run.takes} transfers taken ({run.takes_free} in a core reset window), {run.maps} maps{dropped}, "
               f"{run.resets['apb']} APB and {run.resets['core']} core resets, {len(run.mismatches)} differences")
         if run.mismatches:
             failures.append(f"{len(run.mismatches)} differences in {path}")
