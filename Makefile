@@ -8,9 +8,9 @@ CONFIG := signoff/tgm.toml
 
 .PHONY: test ci-signoff vectors-check bench lint early power-sources signoff signoff-rev11 signoff-rev12 clean
 
-test: vectors-check ci-signoff rev11-bench rev12-bench regs-model rev11-regs-model rev12-regs-model regs-model-cases rev12-equiv \
-  rev12-equiv-cases place check-floorplan \
-  check-floorplan-cases early
+test: vectors-check ci-signoff rev11-bench rev12-bench rev13-bench regs-model rev11-regs-model rev12-regs-model \
+  rev13-regs-model regs-model-cases rev13-regs-model-case rev12-equiv rev12-equiv-cases spare-equiv spare-equiv-cases \
+  place check-floorplan check-floorplan-cases early
 
 # Reference model and scenario files
 vectors-check:
