@@ -70,9 +70,11 @@ endif
 em-rev12-spare: $(ECO_RESULTS)/em_rev12_spare/6_final.odb
 
 # The first round also balances the forwarding words' leaves on the
-# sign-off extraction (eco/spare_skew_edit.tcl).
+# sign-off extraction (eco/spare_skew_edit.tcl), and the third the read
+# words' (eco/spare_read_edit.tcl).
 $(ECO_KEYS)/em_rev12_spare.key: FORCE $(SPARE_RESULTS)/6_final.gds
-	$(call write_key,$(ECO_KEY_INPUTS) eco/spare.mk eco/spare_skew_edit.tcl $(KEY_DIR)/flow/$(SPARE_VARIANT)/finish.key,)
+	$(call write_key,$(ECO_KEY_INPUTS) eco/spare.mk eco/spare_skew_edit.tcl eco/spare_read_edit.tcl \
+	  $(KEY_DIR)/flow/$(SPARE_VARIANT)/finish.key,)
 
 $(ECO_RESULTS)/em_rev12_spare/6_final.odb: $(ECO_KEYS)/em_rev12_spare.key
 	$(MAKE) --no-print-directory -j1 eco-round ECO_START=$(SPARE_VARIANT) ECO_TARGET=em_rev12_spare_1 ECO_SDC=$(EM_SDC) \
@@ -80,7 +82,7 @@ $(ECO_RESULTS)/em_rev12_spare/6_final.odb: $(ECO_KEYS)/em_rev12_spare.key
 	$(MAKE) --no-print-directory -j1 eco-round ECO_START=em_rev12_spare_1 ECO_TARGET=em_rev12_spare_2 ECO_SDC=$(EM_SDC) \
 	  ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.0
 	$(MAKE) --no-print-directory -j1 eco-round ECO_START=em_rev12_spare_2 ECO_TARGET=em_rev12_spare ECO_SDC=$(EM_SDC) \
-	  ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.0
+	  ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.0 ECO_EDIT_TCL=$(CURDIR)/eco/spare_read_edit.tcl
 
 # Own checks of the base, against its patched RTL, synthesis and chains,
 # and its spare cells against the placed base

@@ -34,19 +34,24 @@ proc skew_mean { pins corner } {
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
-set report [open $::env(REPORTS_DIR)/6_eco_forwarding.rpt w]
+set report [open $::env(REPORTS_DIR)/6_eco_${::skew_words}.rpt w]
 set target 0.6
 
-# Leaf nets of the forwarding words
+# Leaf nets of the forwarding words, or of the read words where the caller
+# sets ::skew_words to read
+if { ![info exists ::skew_words] } {
+  set ::skew_words forwarding
+}
+set word_pattern [dict get {forwarding {^u_accum/g_bank\[[01]\]\.(newer|older)_word} read {^u_accum/read_word[01]}} $::skew_words]
 set leaves [dict create]
 foreach inst [$block getInsts] {
-  if { [regexp {^u_accum/g_bank\[[01]\]\.(newer|older)_word} [string map {\\ {}} [$inst getName]]]
+  if { [regexp $word_pattern [string map {\\ {}} [$inst getName]]]
        && [$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL" } {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
 }
 if { [dict size $leaves] == 0 } {
-  utl::error FLW 987 "No forwarding word flip-flops found."
+  utl::error FLW 987 "No $::skew_words word flip-flops found."
 }
 
 dict for {leaf flops} $leaves {
@@ -61,10 +66,11 @@ dict for {leaf flops} $leaves {
     }
     set slack [get_property $path slack]
     set start [sta::sta_to_db_inst [[get_property $path startpoint] instance]]
-    if { $start eq "NULL" || [$start findITerm CLK] eq "NULL" } {
+    set start_clock [expr { $start eq "NULL" ? "NULL" : [$start findITerm [expr { [[$start getMaster] isBlock] ? "A_CLK" : "CLK" }]] }]
+    if { $start_clock eq "NULL" } {
       break
     }
-    set launch [clocks::arrival [clocks::sta_pin [$start findITerm CLK]] $corner]
+    set launch [clocks::arrival [clocks::sta_pin $start_clock] $corner]
     set capture [skew_mean $clocks $corner]
     set gap [expr { $launch - $capture }]
     puts $report [format "%s: step %d, %d words, worst %+.3f ns from %s, capture early by %+.3f ns" \
@@ -105,4 +111,4 @@ dict for {leaf flops} $leaves {
   }
 }
 close $report
-utl::info FLW 989 "Balanced the forwarding words behind $buffers buffers on the extraction."
+utl::info FLW 989 "Balanced the $::skew_words words behind $buffers buffers on the extraction."

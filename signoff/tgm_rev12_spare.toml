@@ -15,10 +15,15 @@ synth = "$results/rev12_spare/1_2_yosys.v"
 odb = "$results/$variant/6_final.odb"
 gds = "$results/$variant/6_final.gds"
 
-# Power on the sustained workload at the typical corner
+# Power on the sustained workload at the typical corner, and the setup
+# margin that the base keeps for a later change in metal
 [[goal]]
 figure = "power_mw"
 max = 30.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.5
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
