@@ -102,6 +102,9 @@ dict for {leaf flops} $leaves {
         set net $candidate
       }
     }
+    # A dont_touch cell gets no supply connection, so the grid takes the new
+    # buffer first.
+    global_connect
     foreach inst [$block getInsts] {
       if { [string match eco_balance_$buffers* [$inst getName]] } {
         $inst setDoNotTouch 1
