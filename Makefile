@@ -6,7 +6,7 @@ CONFIG := signoff/tgm.toml
 
 .DELETE_ON_ERROR:
 
-.PHONY: test ci-signoff vectors-check bench lint early power-sources signoff signoff-rev11 signoff-rev12 clean
+.PHONY: test ci-signoff vectors-check bench lint early power-sources signoff signoff-rev11 signoff-rev12 signoff-rev13 clean
 
 test: vectors-check ci-signoff rev11-bench rev12-bench rev13-bench regs-model rev11-regs-model rev12-regs-model \
   rev13-regs-model regs-model-cases rev13-regs-model-case rev12-equiv rev12-equiv-cases spare-equiv spare-equiv-cases \
@@ -35,6 +35,7 @@ include eco/rev11.mk
 include eco/rev12.mk
 include eco/spare.mk
 include eco/rev13.mk
+include eco/rev13_layout.mk
 include scripts/equiv.mk
 include tests/regs_model.mk
 include scripts/power_analysis.mk
@@ -72,7 +73,7 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_TURNS = $(filter --record,$(SIGNOFF_FLAGS))
 RELEASE_KEYS = $(KEY_DIR)/release
-RELEASE_STEPPINGS = em flight em_rev11 flight_rev11 em_rev12 flight_rev12
+RELEASE_STEPPINGS = em flight em_rev11 flight_rev11 em_rev12 flight_rev12 em_rev12_spare em_rev13 flight_rev13
 EM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tgm/em
 FLIGHT_CONFIG := signoff/tgm_flight.toml
 
@@ -82,17 +83,26 @@ RELEASE_CONFIG_em_rev11 = $(REV11_CONFIG)
 RELEASE_CONFIG_flight_rev11 = $(REV11_FLIGHT_CONFIG)
 RELEASE_CONFIG_em_rev12 = $(REV12_CONFIG)
 RELEASE_CONFIG_flight_rev12 = $(REV12_FLIGHT_CONFIG)
+RELEASE_CONFIG_em_rev12_spare = $(SPARE_CONFIG)
+RELEASE_CONFIG_em_rev13 = $(REV13_CONFIG)
+RELEASE_CONFIG_flight_rev13 = $(REV13_FLIGHT_CONFIG)
 RELEASE_NAME_em = tgm
 RELEASE_NAME_flight = tgm-flight
 RELEASE_NAME_em_rev11 = tgm-rev11
 RELEASE_NAME_flight_rev11 = tgm-rev11-flight
 RELEASE_NAME_em_rev12 = tgm-rev12
 RELEASE_NAME_flight_rev12 = tgm-rev12-flight
+RELEASE_NAME_em_rev12_spare = tgm-rev12-spare
+RELEASE_NAME_em_rev13 = tgm-rev13
+RELEASE_NAME_flight_rev13 = tgm-rev13-flight
 RELEASE_BEFORE_flight = em
 RELEASE_BEFORE_em_rev11 = flight
 RELEASE_BEFORE_flight_rev11 = em_rev11
 RELEASE_BEFORE_em_rev12 = flight_rev11
 RELEASE_BEFORE_flight_rev12 = em_rev12
+RELEASE_BEFORE_em_rev12_spare = flight_rev12
+RELEASE_BEFORE_em_rev13 = em_rev12_spare
+RELEASE_BEFORE_flight_rev13 = em_rev13
 
 # What a sign-off run reads beyond the stepping: the committed sources,
 # bench, model, cases, constraints and configurations, and for revision 1.1
@@ -106,6 +116,12 @@ RELEASE_EXTRA_em_rev12 = $(REV12_WORK)/inputs.sha256 $(KEY_DIR)/flow/$(REV12_VAR
 RELEASE_EXTRA_flight_rev12 = $(RELEASE_EXTRA_em_rev12)
 RELEASE_AFTER_em_rev12 = $(REV12_WORK)/inputs.sha256
 RELEASE_AFTER_flight_rev12 = $(RELEASE_AFTER_em_rev12)
+RELEASE_EXTRA_em_rev12_spare = $(SPARE_WORK)/inputs.sha256 $(KEY_DIR)/flow/$(SPARE_VARIANT)/synth.key eco/spare.mk
+RELEASE_AFTER_em_rev12_spare = $(SPARE_WORK)/inputs.sha256
+RELEASE_EXTRA_em_rev13 = $(REV13_WORK)/inputs.sha256 $(KEY_DIR)/flow/$(REV13_SYNTH_VARIANT)/synth.key eco/rev13.mk
+RELEASE_EXTRA_flight_rev13 = $(RELEASE_EXTRA_em_rev13)
+RELEASE_AFTER_em_rev13 = $(REV13_WORK)/inputs.sha256 $(REV13_SYNTH_NETLIST)
+RELEASE_AFTER_flight_rev13 = $(RELEASE_AFTER_em_rev13)
 
 # Own checks of each stepping, and the ECO counts and flight SDC checks
 CHECK_KEY_INPUTS = scripts/checks.mk eco/eco.mk eco/rev11.mk eco/count_changes.tcl eco/check_flight_sdc.tcl \
@@ -118,10 +134,17 @@ release_checks_flight_rev11 = $(MAKE) --no-print-directory -j1 -k rev11-checks e
 release_checks_em_rev12 = $(MAKE) --no-print-directory -j1 -k rev12-checks REV12_STEPPING=em_rev12
 release_checks_flight_rev12 = $(MAKE) --no-print-directory -j1 -k rev12-checks eco-checks CHECK_VARIANT=flight_rev12 \
   REV12_STEPPING=flight_rev12 ECO_CHECK_START=em_rev12
+release_checks_em_rev12_spare = $(MAKE) --no-print-directory -j1 -k spare-checks
+release_checks_em_rev13 = $(MAKE) --no-print-directory -j1 -k rev13-checks REV13_STEPPING=em_rev13
+release_checks_flight_rev13 = $(MAKE) --no-print-directory -j1 -k rev13-checks eco-checks CHECK_VARIANT=flight_rev13 \
+  REV13_STEPPING=flight_rev13 ECO_CHECK_START=em_rev13
 
 # Revision 1.2's hand-off is held to revision 1.1's abstract
 RELEASE_HANDOFF_AFTER_em_rev12 = em_rev11
 RELEASE_HANDOFF_AFTER_flight_rev12 = flight_rev11
+RELEASE_HANDOFF_AFTER_em_rev12_spare = em_rev11
+RELEASE_HANDOFF_AFTER_em_rev13 = em_rev12_spare
+RELEASE_HANDOFF_AFTER_flight_rev13 = flight_rev11
 
 HANDOFF_KEY_INPUTS = scripts/handoff.mk $(call tracked,scripts/handoff constraints signoff)
 
@@ -141,6 +164,11 @@ signoff-rev11:
 # Revision 1.2 of both steppings
 signoff-rev12:
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(filter %rev12.pass %rev12-flight.pass,$(RELEASE_PASSES))
+
+# Release 1.3: the spare-cell base, revision 1.3 on it and its flight stepping
+signoff-rev13:
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) \
+	  $(filter %rev12-spare.pass %rev12_spare.pass %rev13.pass %rev13-flight.pass,$(RELEASE_PASSES))
 
 # Feed points
 $(RELEASE_KEYS)/power-sources.key: FORCE $(ECO_KEYS)/em.key

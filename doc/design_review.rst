@@ -445,3 +445,87 @@ power record gives the reason for an RTL change after the freeze.
        compared with revision 1.1 at placement and after the tree
        (``make rev12-margins``) before routing.
      - margins table in the power record of revision 1.2
+
+Release 1.3
+-----------
+
+The plan for release 1.3 (a spare-cell base of revision 1.2, a metal-only
+change that adds the points-dropped interrupt and ``ID`` 0x5447_4D03, and
+its flight stepping) was read against the requirements, the interface
+description, the specification, the sign-off command's notes on ECOs and
+the kit's Liberty, which gave rows S1 to S7. The reason for the RTL changes
+after the freeze is the plan's revision field and the revision 1.3 change
+request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Every spare was to be ``dont_touch`` at creation, the flip-flops
+       included, and a ``dont_touch`` flip-flop stops the tree builder
+       (ODB-0370).
+     - serious
+     - Combinational spares and ties are ``dont_touch`` at creation. The
+       base's flow then showed that a held spare clock gate stops the tree
+       builder too (ODB-0370 on ``spare_grid_34_gate``), and that held spare
+       flip-flops stop hold repair after the tree (RSZ-3009 on a chain net
+       whose only load was one). Flip-flops and gates are left free.
+     - the base's flow through the tree and routing; ``make spare-check``
+       on the routed base (no spare lost, moved or of another master)
+   * - S2
+     - Bit 2 taken from the image that carries the map-done flag reports
+       the wrong map when a short next frame is taken while the previous
+       map finishes.
+     - serious
+     - The dropped state is taken at sweep start and travels with the done
+       flag (three ``clk_core`` and two ``clk_apb`` flip-flops). Two
+       ``clk_core`` clusters with extra NAND4 and NOR4 sit beside
+       ``u_regs.u_core`` and two ``clk_apb`` clusters beside ``u_regs``.
+       The cone was mapped onto the placed base as a trial before routing.
+     - bench cases of the revision 1.3 bench patch; ``make
+       rev13-trial-map``; the ECO record
+   * - S3
+     - The tree builder balances gated against free branches only to about
+       0.3 ns, so the forwarding words' early capture clock would cost the
+       +0.5 ns target.
+     - serious
+     - After the tree, ahead of repair, the forwarding-word branches are
+       delayed until their mean arrival is within 0.1 ns of their launch
+       registers. On the base's tree they already arrived after them (no
+       buffer). The tree's hold repair instead cost the loop 0.65 ns, and
+       runs with a 0.6 ns setup margin.
+     - ``4_cts_forwarding.rpt`` and the margins after the tree; setup slack
+       of the base at sign-off
+   * - S4
+     - The spare gates' clock pins toggle every cycle.
+     - minor
+     - The figure stands in the specification, and the 30.0 mW goal holds
+       it.
+     - ``power_mw`` of the base against revision 1.2's 24.90 mW
+   * - S5
+     - No buffer or delay cell in a cluster, so a tapped net at its fanout
+       limit or a hold miss could not be repaired in metal.
+     - minor
+     - ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd3_1`` in every cluster.
+     - ECO record: fanout, slew and hold of every touched net
+   * - S6
+     - A chain could end on a spare flip-flop, which the functional reset
+       never clears.
+     - minor
+     - Chains end on a flip-flop that the reset clears, and the spare
+       flip-flops' reset is tied high.
+     - scan shift of the eight chains and the four-state simulation on the
+       base and ``em_rev13``
+   * - S7
+     - The incremental router moves neighbouring wires and clock trunks, so
+       ``em_rev13``'s skew and slack can change.
+     - minor
+     - ``em_rev13`` is timed in full at sign-off against the same limits.
+     - sign-off of ``tgm-rev13`` and ``tgm-rev13-flight``; setup and hold
+       beside the base's in the ECO record

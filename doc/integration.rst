@@ -142,6 +142,32 @@ steppings (``runs/signoff_run_6.rst``). Figures from its sign-off runs:
      - +0.047 ns
      - +0.033 ns
 
+Release 1.3
+-----------
+
+Release 1.3 is not delivered yet. Its base, ``em_rev12_spare``, has
+revision 1.2's function, registers and ``ID`` and the outline and pins of
+revision 1.1 (the hand-off compares its abstract with ``em_rev11``'s). It
+carries 41 clusters of spare cells (966 cells) and a revision field whose
+eight bits each come from a pair of tie cells, so that a change found after
+the base masks are made needs only new metal and via masks. Revision 1.3,
+``em_rev13``, is such a change: it adds ``IRQ_STATUS[2]`` and
+``IRQ_ENABLE[2]`` (points dropped) and reads 0x5447_4D03 from ``ID``, and
+its sign-off holds the base's cells, places, clock tree, pins and outline
+unchanged. ``flight_rev13`` is the flight ECO on it.
+
+For the chip, the base differs from revision 1.2 in three ways:
+
+* The 78 spare flip-flops are in the scan chains, so the chain lengths
+  differ from revision 1.2's, and a pattern set must use the base's chain
+  description. No chain ends on a spare flip-flop.
+* The spare flip-flops are clocked only in shift (their clock gates open on
+  ``scan_en``), so they draw no clock power in function mode. The gates'
+  own clock pins are on the tree.
+* A metal-only revision keeps every base layer, so the base's netlist,
+  chains and timing models change only where the revision connects spare
+  cells. Its hand-off views are written again in full.
+
 Hand-off views
 --------------
 

@@ -1384,9 +1384,19 @@ worst setup paths into its words, and puts ``sg13g2_buf_8`` buffers after
 the gate's output until the mean clock arrival at its 64 words lies within
 0.1 ns of that at those registers at the slow corner. The arrivals at every
 step are in ``4_cts_forwarding.rpt``. On the base's tree every forwarding
-word group already arrives after its launch registers on the flow's wire
-estimate, so no buffer was needed there. The skew at sign-off is in the
-base's run record.
+word group arrives after its launch registers on the flow's wire estimate,
+so no buffer goes in there. Global routing shows the opposite sign (bank
+0's newer words 0.19 ns before their launch registers), because the
+placement estimate overstates the gated branches' wires. The base's first
+closure round (``eco/spare_skew_edit.tcl``) therefore takes each leaf of
+the forwarding words on the sign-off extraction, and puts a buffer in front
+of its words while the worst path into it has under 0.6 ns of setup slack
+and its launch clock arrives more than 0.1 ns after the leaf.
+
+The tree's timing repair runs with a setup margin of 0.6 ns. Without it,
+hold repair put delay cells on segments of the loop that a lower bit's
+short path into ``B_DIN`` shares, and left the loop at +0.55 ns after the
+tree against +1.20 ns with the margin.
 
 Revision 1.3
 ------------

@@ -111,3 +111,20 @@ $(REV13_SYNTH_NETLIST): FORCE $(REV13_WORK)/design.json
 	    { echo "REV13 FAIL: $@ lacks the flip-flop $$register"; rm -f $@; exit 1; }; \
 	done
 	@echo "REV13 synthesised $$(grep -cE '^ +(sg13g2|RM_IHPSG13)_' $@) cells into $@"
+
+# Own checks of a revision 1.3 stepping (REV13_STEPPING), against the patched
+# RTL and its synthesis, with the base's chains, which a metal-only change
+# keeps, and the spare cells against the placed base
+REV13_STEPPING ?= em_rev13
+REV13_FLIGHT_CONFIG = signoff/tgm_rev13_flight.toml
+
+.PHONY: rev13-checks
+
+rev13-checks: rev13-src $(REV13_SYNTH_NETLIST)
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 -k checks CHECK_VARIANT=$(REV13_STEPPING) \
+	  CHECK_DESIGN_JSON=$(REV13_WORK)/design.json FOURSTATE_NETLIST=$(REV13_SYNTH_NETLIST) \
+	  SCAN_CHAINS=$(SPARE_REPORTS)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory -j1 spare-check CHECK_VARIANT=$(REV13_STEPPING) || status=1; \
+	$(call check_eco,em_rev12_spare,$(REV13_STEPPING)) || status=1; \
+	exit $$status

@@ -290,3 +290,27 @@ that figure. Records of each run are beside this file.
      - 0
      - -
      - -
+   * - ``spare_base_1``, release 1.3 base, tree with no repair margin
+     - tree; stopped in routing for the tree trial below
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``spare_base_1``, tree trial with a 0.6 ns repair margin
+     - tree (loop +1.195 against +0.548 without the margin)
+     - -
+     - -
+     - +0.133 at ``B_DIN``
+     - -
+     - -
+     - 605,748
+   * - ``spare_base_1``, ``em_rev12_spare`` (development build, three closure rounds, commit efebea8)
+     - sign-off by hand: setup goal missed (+0.154 against +0.5, pending); ``grid`` failed on 34 supply pins of balance buffers, passed with them joined by hand
+     - +0.154
+     - 0
+     - +0.050
+     - 0
+     - DRC_FIGURE
+     - AREA_FIGURE

@@ -1,5 +1,5 @@
 # Hand-off views of each stepping for chip integration, and their read-back checks
-HANDOFF_STEPPINGS ?= em flight em_rev11 flight_rev11 em_rev12 flight_rev12
+HANDOFF_STEPPINGS ?= em flight em_rev11 flight_rev11 em_rev12 flight_rev12 em_rev12_spare em_rev13 flight_rev13
 HANDOFF_VARIANT_em ?= em
 HANDOFF_VARIANT_flight ?= flight
 HANDOFF_CONFIG_em ?= signoff/tgm.toml
@@ -12,18 +12,32 @@ HANDOFF_VARIANT_em_rev12 ?= em_rev12
 HANDOFF_VARIANT_flight_rev12 ?= flight_rev12
 HANDOFF_CONFIG_em_rev12 ?= signoff/tgm_rev12.toml
 HANDOFF_CONFIG_flight_rev12 ?= signoff/tgm_rev12_flight.toml
+HANDOFF_VARIANT_em_rev12_spare ?= em_rev12_spare
+HANDOFF_VARIANT_em_rev13 ?= em_rev13
+HANDOFF_VARIANT_flight_rev13 ?= flight_rev13
+HANDOFF_CONFIG_em_rev12_spare ?= signoff/tgm_rev12_spare.toml
+HANDOFF_CONFIG_em_rev13 ?= signoff/tgm_rev13.toml
+HANDOFF_CONFIG_flight_rev13 ?= signoff/tgm_rev13_flight.toml
 
 # Revision 1.2 must drop into the chip in place of revision 1.1, so its
 # abstract must have the same outline and pins.
 HANDOFF_SAME_AS_em_rev12 = em_rev11
 HANDOFF_SAME_AS_flight_rev12 = flight_rev11
+# So must the release 1.3 base and revision 1.3 on it.
+HANDOFF_SAME_AS_em_rev12_spare = em_rev11
+HANDOFF_SAME_AS_em_rev13 = em_rev12_spare
+HANDOFF_SAME_AS_flight_rev13 = flight_rev11
 # Revision 1.2's gated tree moves the registers' clock arrivals apart from
 # one corner to the next, and no register of em_rev12 stands off every
 # corner's reference within the SDC tolerance (2.2 ps at best), so its
 # steppings get an SDC for each mode and corner, as the project's SDC
-# gives it there, in place of one joined SDC a mode.
+# gives it there, in place of one joined SDC a mode. The release 1.3
+# steppings have a gated tree of the same kind.
 HANDOFF_SDC_PER_CORNER_em_rev12 = 1
 HANDOFF_SDC_PER_CORNER_flight_rev12 = 1
+HANDOFF_SDC_PER_CORNER_em_rev12_spare = 1
+HANDOFF_SDC_PER_CORNER_em_rev13 = 1
+HANDOFF_SDC_PER_CORNER_flight_rev13 = 1
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/tgm
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_THREADS ?= 2

@@ -59,6 +59,19 @@ commit, where `make signoff` with `--record` runs signed them off
 out; they passed in the `--record` runs on the same databases (run 5 for
 releases 1.0 and 1.1, the first attempt's hand runs for revision 1.2).
 
+Release 1.3 is in development and not signed off. Its base
+(`em_rev12_spare`) is a new implementation of revision 1.2 from synthesis
+with a revision field built from tie cells and 41 spare clusters (966
+cells), so that a late change can be made in the metal layers alone
+(block specification, Release 1.3 base). Revision 1.3 adds the
+points-dropped interrupt (`IRQ_STATUS[2]`) and reads 0x5447_4D03 from `ID`
+(interface description, Revision 1.3). It is to be a metal-only ECO on the
+routed base (`em_rev13`), with the unchanged flight ECO on that
+(`flight_rev13`). The RTL, model and bench patches of revision 1.3 pass
+the bench, coverage and mutants, and the base is routed and closed in the
+development build; its first implementation misses the base's setup target
+of +0.5 ns (`runs/spare_base_1.rst`, and Open items).
+
 ## Targets and results
 
 Figures from sign-off run 5 (`runs/signoff_run_5.rst`), all four steppings
@@ -115,7 +128,8 @@ straps every 200 um per net (`scripts/power_sources.tcl`).
 
 ## Open items
 
-Nothing is pending in `signoff/pending`. These misses and limits stand:
+`signoff/pending` lists the release 1.3 base's setup goal. These misses and
+limits stand:
 
 - The flight stepping's 60 ps and 0.8 ns cannot be stated in its sign-off
   configuration, because an included file cannot override the locked 1.2 ns
@@ -170,11 +184,40 @@ Nothing is pending in `signoff/pending`. These misses and limits stand:
   there would have saved only its 2 hold buffers (a trial in
   `runs/signoff_run_6.rst`). Release 1.0's flight scripts stay as they are.
 
+- Release 1.3 is not signed off. Its base misses its own setup target:
+  +0.154 ns at sign-off against +0.5 ns (`signoff/pending`), in a first
+  implementation of three closure rounds (`runs/spare_base_1.rst`). The
+  gated read and forwarding words' clocks arrive 0.2 to 0.4 ns before their
+  launch clocks on the extraction, and the tree's balance step, which reads
+  the placement estimate, saw them the other way. The closure rounds
+  balance the leaves on the extraction, and the read path from the banks'
+  `A_DOUT` then limits the base. Sign-off run 7 (all nine steppings from
+  one `make signoff`) has not been run.
+- The base's sign-off run by hand failed `grid` on 34 supply pins of the
+  balance buffers, which were held before the round joined them to the
+  grid. The edit was fixed (74dc45c), and the same database with those
+  cells joined by hand passes `grid`; the fixed flow has not been rebuilt.
+- The spare clock gates take `scan_en` on their enable as well as their
+  test enable, where the plan tied the enable low: the timer turns an
+  ICG's clock arc off on a constant enable whatever its test enable. The
+  spare flip-flops and gates are not held `dont_touch`, because the tree
+  builder (ODB-0370) and hold repair (RSZ-3009) stop on held sinks;
+  `make spare-check` holds them to the placed base instead.
+- Revision 1.3's bench patch adds its tests to existing runs, and the bench
+  takes 87 s in all against the command's advice of 40 s (the base's is
+  77 s). Mutant draws confined to the register blocks left survivors in
+  logic that revision 1.2 already had (motion saturation, some resets and
+  gate enables); none was proved equivalent, and none has a test yet.
+- CI takes 70 minutes (was 45 to 48), because it adds the revision 1.3
+  bench, coverage and mutants, its register-side comparison and planted
+  fault, and the base's equivalence proof.
+
 ## Run records
 
 | record | what it holds |
 |---|---|
 | `runs/runs.rst` | the table of runs: stage reached, slack, overflow, DRC, area |
+| `runs/spare_base_1.rst` | the release 1.3 base's first implementation: spare cells, placement and tree against revision 1.2, the tree's repair margin, the leaf balance on the extraction, closure rounds and the sign-off run by hand |
 | `runs/signoff_run_6.rst` | the sign-off of releases 1.0, 1.1 and 1.2 (six steppings) from one `make signoff`, the first attempt's resizer fault and its fix, databases against run 5's rebuild, and the flight hold margin trial |
 | `runs/signoff_run_5.rst` | the sign-off of releases 1.0 and 1.1 from one `make signoff`, and the reuse of a kept build folder |
 | `runs/power_analysis.rst` | power of `em_rev11` on the sustained workload, by unit, class, phase, clock gating, clock tree, sizing and SRAM access, with ranked recoveries |
