@@ -312,5 +312,5 @@ that figure. Records of each run are beside this file.
      - 0
      - +0.050
      - 0
-     - DRC_FIGURE
-     - AREA_FIGURE
+     - - (sign-off drc not finished)
+     - 613,568 (own final check, fill included)

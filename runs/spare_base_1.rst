@@ -242,7 +242,40 @@ with the setup goal listed in ``signoff/pending``:
 
 .. code-block:: text
 
-SIGNOFF_LINES
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  placement    3 of 3 items passed, 58 s
+   PASS  antenna      1 of 1 items passed, 104 s
+   PASS  equiv        6 of 6 items passed, 142 s
+   FAIL  grid         6 of 7 items passed, 150 s
+   PASS  crossings    8 of 8 items passed, 154 s
+   PASS  bench        16 of 16 items passed, 186 s
+   PASS  parasitics   3 of 3 items passed, 227 s
+   PASS  electrical   19 of 19 items passed, 229 s
+   PASS  slack        39 of 39 items passed, 236 s
+   PASS  corners      12 of 12 items passed, 236 s
+   PASS  macros       11 of 11 items passed, 253 s
+   PASS  coverage     3 of 3 items passed, 254 s
+   PASS  constrained  19 of 19 items passed, 392 s
+   PASS  clocks       16 of 16 items passed, 392 s
+   PASS  exceptions   3 of 3 items passed, 393 s
+   PASS  sdc          23 of 23 items passed, 394 s
+   PASS  power        4 of 4 items passed, 641 s
+   PASS  routing      6 of 6 items passed, 715 s
+   PASS  gatesim      24 of 24 items passed, 719 s
+   PASS  rtl          7 of 7 items passed, 884 s
+   PASS  mutants      2 of 2 items passed, 1134 s
+   PASS  lvs          11 of 11 items passed, 1172 s
+   (ir, drc, goals and record had not finished when this record was written, 45 minutes in)
+
+The ``power`` check's instance table (``power/instances.tsv`` in the run's
+folder) sums to 26.00 mW on the sustained workload at the typical corner,
+under the 30.0 mW goal and 1.10 mW over revision 1.2's 24.90 mW. The tree's
+extra sinks account for most of it (Clock tree, above).
 
 ``grid`` failed on the balance buffers' supply pins:
 

@@ -197,6 +197,13 @@ limits stand:
   balance buffers, which were held before the round joined them to the
   grid. The edit was fixed (74dc45c), and the same database with those
   cells joined by hand passes `grid`; the fixed flow has not been rebuilt.
+- Revision 1.3's metal-only stage (`make em-rev13`) has run once in the
+  development build, on the base before its grid fix: 35 spare cells and
+  five spare flip-flops took the change, 230 nets were rerouted, and the
+  stage found no DRC or antenna violation. Its sign-off, the logic check
+  against the revision 1.3 synthesis, `flight_rev13` and the hand-off views
+  were not run, and the crossing entries of `signoff/tgm_rev13.toml` do not
+  yet name the spare flip-flop that carries `status_hold_dropped`.
 - The spare clock gates take `scan_en` on their enable as well as their
   test enable, where the plan tied the enable low: the timer turns an
   ICG's clock arc off on a constant enable whatever its test enable. The
