@@ -202,8 +202,13 @@ limits stand:
   five spare flip-flops took the change, 230 nets were rerouted, and the
   stage found no DRC or antenna violation. Its sign-off, the logic check
   against the revision 1.3 synthesis, `flight_rev13` and the hand-off views
-  were not run, and the crossing entries of `signoff/tgm_rev13.toml` do not
-  yet name the spare flip-flop that carries `status_hold_dropped`.
+  were not run. Its logic check (`--only logic`) passes size, structure,
+  equiv, frozen and rtl, and fails crossings: `signoff/tgm_rev13.toml` does
+  not yet name `spare_regs_core_0_flop_1`, the spare flip-flop that carries
+  `status_hold_dropped`. The status-hold exception of the SDCs
+  (`u_regs/u_core/status_hold_*`) misses that flip-flop too, so its path
+  to `apb_irq` would fail setup at sign-off (-3.13 ns slow) until the
+  constraints name it, guarded for the steppings that lack it.
 - The spare clock gates take `scan_en` on their enable as well as their
   test enable, where the plan tied the enable low: the timer turns an
   ICG's clock arc off on a constant enable whatever its test enable. The
