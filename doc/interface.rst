@@ -163,7 +163,8 @@ A point is transferred in every cycle in which ``pt_valid`` and ``pt_ready``
 are both high. A frame is the sequence of points up to and including the one
 with ``pt_last`` high, which must be a real point. Within a frame
 ``pt_ready`` stays high, so the block takes one point per cycle and the depth
-engine may hold ``pt_valid`` high through the whole frame.
+engine may hold ``pt_valid`` high through the whole frame. A point that
+has not been taken may be withdrawn or changed.
 
 Points are binned into the grid as follows (integer arithmetic, ``floor``
 rounds towards minus infinity):
@@ -202,13 +203,17 @@ A request is taken in a cycle with ``map_req_valid`` and ``map_req_ready``
 high. Responses return in request order, one per request, and each is held
 until ``map_rsp_ready`` is high. A request is outstanding from the edge at
 which it is taken until the edge at which its response is taken, and at most
-four are outstanding.
+four are outstanding. A request that has not been taken may be withdrawn or
+changed.
 
 With ``map_rsp_ready`` held high, the response to a request taken at edge k
 is offered at edge k+3. The merge has priority on the map macros, so a
 request that meets one of its accesses waits one cycle, and the request
 queued behind it waits with it. Such responses are offered at edge k+4. The
-planner may rely on a response at edge k+5 at the latest.
+planner may rely on a response at edge k+5 at the latest. After
+``map_rsp_ready`` has been low, a response is offered at edge k+3 or k+4 as
+above, or at the edge at which the response ahead of it is taken, whichever
+is later.
 
 ``map_req_ready`` is registered, so it is low in any cycle that begins with
 four requests outstanding, even if a response is taken at the end of that
@@ -352,7 +357,9 @@ it completes.
      - RW
      - 0
      - write: [7:0] dx and [15:8] dy, signed whole cells, added to the
-       unsent motion. Read: the unsent motion in the same format.
+       unsent motion. Read: the saturated sum of the writes since a
+       transfer was last loaded, in the same format. The edge at which a
+       transfer is loaded is free.
    * - 0x030
      - ``STATUS``
      - RO
@@ -363,7 +370,7 @@ it completes.
      - ``FRAME_POINTS``
      - RO
      - 0
-     - [15:0] points taken in the last frame, dropped ones included,
+     - [15:0] points taken in the last frame to end, dropped ones included,
        [31:16] of those dropped, each saturating at 0xFFFF
 
 Motion is the rover's movement since the previous map, in whole cells. A
@@ -399,8 +406,10 @@ cell (r, c) takes its prior from old cell (r, c + 1).
 image through the status crossing. The image is sent whenever its contents
 change, after each map, after each configuration copy and after a core
 reset, and all its fields change at one ``clk_apb`` edge. While the register
-side sees the core in reset, and after an APB reset until the core has taken
-the reset values, these fields read as after a core reset (zero). When
+side sees the core in reset these fields read as after a core reset (zero).
+After an APB reset they read zero until the next image arrives. That image
+can be one that the core sent before the reset ended, and it is at the
+latest the one that follows the core's copy of the reset values. When
 ``STATUS[1:0]`` reads 0 the core holds every value written before, except in
 the first four ``clk_apb`` cycles after ``rst_core_n`` falls, before the
 register side has seen the reset.
@@ -429,11 +438,11 @@ always delivered.
 
 Motion is sent as an increment. Every ``MOTION`` write adds into the unsent
 motion, saturating at -128 and +127 per axis. When a transfer is loaded, the
-unsent motion moves into it and the unsent motion returns to zero, except for
-a ``MOTION`` write in that same cycle, which stays unsent for the next
-transfer. A transfer without new motion carries zero. The core adds each
-received increment into its pending motion, so every write is applied
-exactly once unless the core is reset.
+unsent motion moves into it and the unsent motion returns to zero. A write
+in that same cycle, to ``MOTION`` or to a threshold, is not in that transfer
+and stays unsent for the next one. A transfer without new motion carries
+zero. The core adds each received increment into its pending motion, so
+every write is applied exactly once unless the core is reset.
 
 The core copies a received image at once. When a sweep starts, the map uses
 the last image copied before it, together with the pending motion, which
@@ -540,8 +549,10 @@ with the other. While a domain is in reset its ports take no transfer:
        core as an ordinary transfer and are used by the rule for frame n.
        The core keeps running, and the point and map ports are not
        affected. ``STATUS[0]`` reads 1 until the core has taken the reset
-       values. A map that completes during the reset sets ``IRQ_STATUS``
-       after it.
+       values. ``STATUS[1]`` reads 0 up to the ``clk_apb`` edge after the one
+       at which ``apb_pready`` rises, and then 1, while the core runs, until
+       the reset values are taken. A map that completes during the reset
+       sets ``IRQ_STATUS`` after it.
    * - both
      - The block starts as after power-up.
 
@@ -689,7 +700,8 @@ enable write at the same edge as the register.
    * - a read of ``IRQ_STATUS`` and a set of bit 1
      - A read returns the register as it stood before the edge that ends
        its setup phase, so a set at that edge or later shows in the next
-       read. Software clears only the bits that its read returned set.
+       read. An access that waits through an APB reset returns the reset
+       values. Software clears only the bits that its read returned set.
 
 .. list-table:: Resets and the new bits
    :header-rows: 1
@@ -823,7 +835,8 @@ reports the frame that the completed map was built from, so
    * - a read of ``IRQ_STATUS`` and a set of bit 2
      - A read returns the register as it stood before the edge that ends
        its setup phase, so a set at that edge or later shows in the next
-       read. Software clears only the bits that its read returned set.
+       read. An access that waits through an APB reset returns the reset
+       values. Software clears only the bits that its read returned set.
 
 .. list-table:: Resets and the new bit
    :header-rows: 1

@@ -682,7 +682,7 @@ Clocks, resets and modes
    * - ``shift``
      - 40 ns
      - 40 ns
-     - scan_mode = 1, scan_en = 1
+     - scan_mode = 1, scan_en free
 
 The two clocks are asynchronous. Each reset is asserted asynchronously and
 released through ``tgm_reset_sync`` in its own domain. In scan mode the reset
@@ -755,8 +755,9 @@ position. Chains 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the
 ``clk_apb`` ones, so no chain changes clock, and no chain ends on a
 synchronizer's first stage. Each chain ends on a flip-flop that the
 functional reset clears, so ``scan_out`` is known after reset in functional
-mode. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. In shift mode both clocks run at 40 ns with ``scan_mode`` and
-``scan_en`` high. The chain lengths are known only after stitching, and the
+mode. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. While the
+chains shift, both clocks run at 40 ns with ``scan_mode`` and ``scan_en``
+high. The chain lengths are known only after stitching, and the
 flow reports them.
 
 Memories
