@@ -133,11 +133,11 @@ release_checks_flight_rev11 = $(MAKE) --no-print-directory -j1 -k rev11-checks e
   REV11_STEPPING=flight_rev11 ECO_CHECK_START=em_rev11
 release_checks_em_rev12 = $(MAKE) --no-print-directory -j1 -k rev12-checks REV12_STEPPING=em_rev12
 release_checks_flight_rev12 = $(MAKE) --no-print-directory -j1 -k rev12-checks eco-checks CHECK_VARIANT=flight_rev12 \
-  REV12_STEPPING=flight_rev12 ECO_CHECK_START=em_rev12
+  REV12_STEPPING=flight_rev12 ECO_CHECK_START=em_rev12 FLIGHT_SDC_STEM=tgm_rev12_flight
 release_checks_em_rev12_spare = $(MAKE) --no-print-directory -j1 -k spare-checks
 release_checks_em_rev13 = $(MAKE) --no-print-directory -j1 -k rev13-checks REV13_STEPPING=em_rev13
 release_checks_flight_rev13 = $(MAKE) --no-print-directory -j1 -k rev13-checks eco-checks CHECK_VARIANT=flight_rev13 \
-  REV13_STEPPING=flight_rev13 ECO_CHECK_START=em_rev13
+  REV13_STEPPING=flight_rev13 ECO_CHECK_START=em_rev13 FLIGHT_SDC_STEM=tgm_rev12_flight
 
 # Revision 1.2's hand-off is held to revision 1.1's abstract
 RELEASE_HANDOFF_AFTER_em_rev12 = em_rev11

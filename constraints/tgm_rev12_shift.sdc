@@ -1,4 +1,4 @@
-# tgm scan shift mode
+# tgm scan shift mode, revision 1.2 on
 
 # Clocks
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
@@ -82,30 +82,27 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports rst_apb_n]
 set_false_path -hold -from [get_ports rst_apb_n]
 
-# Crossings into clk_core
-# The timer keeps the D paths with SCE held high, so the functional crossings
-# are still there. They keep their exceptions, bounded to one shift period.
+# Crossings
+# Both clocks are the shift clock here, and with scan_en free a capture takes
+# the functional D paths, so the crossings are paths between synchronous
+# clocks. A capture may pulse both clocks, so hold is timed on them as on any
+# other path. Setup keeps the functional mode's bound of one period.
 set sync_inputs [get_pins *_sync/stage1*/D]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_inputs
-set_false_path -hold -from [get_clocks clk_apb] -to $sync_inputs
-
-# Configuration holding register into the core's shadow and pending motion,
-# which is held still while the core copies it.
 set config_hold [get_cells u_regs/hold_*]
-set_max_delay $core_period -ignore_clock_latency -from $config_hold -to [get_clocks clk_core]
-set_false_path -hold -from $config_hold -to [get_clocks clk_core]
-
-# Crossings into clk_apb
-# Acknowledge, status request and the core's reset state into the
-# synchronizers, as in the functional mode.
-set_max_delay $apb_period -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
-set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
-
-# Status holding register into the status and interrupt registers, which is
-# held still while the register side copies it.
 set status_hold [get_cells u_regs/u_core/status_hold_*]
+
+# Into clk_core
+# Requests and acknowledges into the first synchronizer stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_inputs
+# Configuration holding register into the core's shadow and pending motion
+set_max_delay $core_period -ignore_clock_latency -from $config_hold -to [get_clocks clk_core]
+
+# Into clk_apb
+# Acknowledge, status request and the core's reset state into the first
+# synchronizer stages
+set_max_delay $apb_period -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
+# Status holding register into the status and interrupt registers
 set_max_delay $apb_period -ignore_clock_latency -from $status_hold -to [get_clocks clk_apb]
-set_false_path -hold -from $status_hold -to [get_clocks clk_apb]
 
 # Design rules
 set_max_transition 1.2 [current_design]

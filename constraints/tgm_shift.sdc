@@ -83,8 +83,11 @@ set_max_delay $apb_period -ignore_clock_latency -from [get_ports rst_apb_n]
 set_false_path -hold -from [get_ports rst_apb_n]
 
 # Crossings into clk_core
-# The timer keeps the D paths with SCE held high, so the functional crossings
-# are still there. They keep their exceptions, bounded to one shift period.
+# scan_en is free, so a capture takes the functional D paths and the crossings
+# are timed at the shift clock. Releases 1.0 and 1.1 were signed off with the
+# functional mode's exceptions kept on them, bounded to one shift period, so
+# hold between the two clocks is not checked in this mode and a capture must
+# pulse one of the two clocks only. Revision 1.2 times it.
 set sync_inputs [get_pins *_sync/stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_inputs
 set_false_path -hold -from [get_clocks clk_apb] -to $sync_inputs

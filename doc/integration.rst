@@ -226,11 +226,16 @@ because the model would otherwise count the clock port's driver into every
 arc. The models have no OCV derates, and their setup and hold arcs are
 single values for an ideal input transition. ``VDD`` and ``VSS`` appear as
 pins without arcs. The arcs of ``rst_core_n`` and ``rst_apb_n`` count from
-the clock pins, while the block bounds each reset from its pin alone (see
+the clock pins, while the block bounds each reset from its pin (see
 Resets). No model of the shift mode is written, so shift timing at chip
-level needs the netlist, the SPEF and ``tgm_shift.sdc``.
+level needs the netlist, the SPEF and the shift SDC.
 
-The SDC files are plain SDC and need no tool library. The block's own
+The SDC files are plain SDC and need no tool library. The functional SDCs of
+revision 1.2 and later begin with one OpenSTA setting, which turns on the
+timer's clear arcs. The SDC disables them again on every register but the
+second stage of the core reset synchronizer, so that the fall of
+``rst_core_n`` is timed to the register side through that clear. Another
+timer needs its own setting for the same path. The block's own
 constraints count each port budget from the mean clock arrival at the
 registers of its clock, through the register nearest that mean at the corner
 being timed, so the register differs from corner to corner. An input's
@@ -446,8 +451,17 @@ Resets
 ``rst_core_n`` and ``rst_apb_n`` are active low and may be asserted
 asynchronously at any time, alone or together, with no order between them.
 Each is released through a two-stage synchronizer in its own domain, so the
-chip needs no release timing. The path from each reset pin to its
-synchronizer is bounded to one period of its clock inside the block.
+chip needs no release timing. In revision 1.2 and later the block bounds
+the paths that decide at which clock edge a reset takes effect: an edge at
+the clock pin at least 2 ns after the reset pin changes takes the change,
+and an edge ahead of it never does. These are the release into the first
+stage of each synchronizer and the fall of ``rst_core_n`` through the clear
+of its synchronizer to the register side, and the interface description
+counts its edges with them. Every other path from a reset pin is bounded
+to one period of its clock. Releases 1.0 and 1.1 bound every reset path to
+one period of its clock with the clock latency left out and no removal
+check, so their sign-off does not hold them to the edge counts of the
+interface description.
 
 .. list-table::
    :header-rows: 1
@@ -459,11 +473,13 @@ synchronizer is bounded to one period of its clock inside the block.
    * - ``rst_apb_n``
      - 100 ns
      - ``apb_pready`` rises at the third ``clk_apb`` edge after the release,
-       or the fourth
+       or the fourth when the release comes less than 2 ns before the
+       first edge
    * - ``rst_core_n``
      - 100 ns
      - ``map_req_ready`` rises at the third ``clk_core`` edge, or the
-       fourth. ``pt_ready`` rises at the 516th or 517th edge, after the grid
+       fourth when the release comes less than 2 ns before the first edge.
+       ``pt_ready`` rises at the 516th or 517th edge, after the grid
        is cleared and the configuration taken.
 
 The 100 ns minimum comes from a core reset that cuts a configuration
@@ -508,6 +524,17 @@ paths, which are timed at the shift clock in the ``shift`` mode because
 ``scan_en`` is left free there. The longest chain takes 633 cycles, about
 25.3 us at 40 ns. In functional operation ``scan_mode`` and ``scan_en``
 must be tied low, and ``scan_in`` is then ignored.
+
+A capture may pulse both clocks in revision 1.2 and later. In the ``shift``
+mode the crossings between ``clk_apb`` and ``clk_core`` are paths between
+synchronous clocks, so their hold is timed there like any other path, and
+they keep the functional bound of one period on their setup. In releases
+1.0 and 1.1 the ``shift`` constraints keep the functional mode's hold
+exceptions on the crossings, so their sign-off has no hold check between
+the clocks. A capture on those steppings must pulse one of the two clocks
+only, or the patterns must mask the registers that a crossing reaches (the
+first synchronizer stages, the core's copies of the configuration holding
+register and the register side's copies of the status holding register).
 
 Supply
 ------

@@ -524,7 +524,10 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. Either may be asserted at any time, alone or
 with the other. While a domain is in reset its ports take no transfer:
 ``pt_ready`` and ``map_req_ready`` are low during a core reset, and
-``apb_pready`` is low during an APB reset.
+``apb_pready`` is low during an APB reset. Edges below are counted at the
+pins. A clock edge at least 2 ns after a reset pin falls or rises takes the
+change, an edge less than 2 ns after it may or may not, and an edge ahead
+of it never does.
 
 .. list-table::
    :header-rows: 1
@@ -575,34 +578,37 @@ The first transfer after each reset:
    * - ``rst_apb_n``
      - APB
      - ``apb_pready`` rises at the third ``clk_apb`` edge after
-       ``rst_apb_n`` rises, or the fourth when the release falls close to
-       the first edge. An access begun earlier waits and then completes
+       ``rst_apb_n`` rises, or the fourth when the release comes less than
+       2 ns before the first edge. An access begun earlier waits and then completes
        without further wait states.
    * - ``rst_core_n``
      - map
      - ``map_req_ready`` rises at the third ``clk_core`` edge after
-       ``rst_core_n`` rises, or the fourth, and the first request is taken
+       ``rst_core_n`` rises, or the fourth when the release comes less than
+       2 ns before the first edge, and the first request is taken
        at the next edge. Its response is zero.
    * - ``rst_core_n``
      - point
      - ``pt_ready`` rises once the grid clear (512 cycles) is done and the
        configuration has been taken, at the 516th ``clk_core`` edge after
-       ``rst_core_n`` rises, or the 517th, when the register side is
+       ``rst_core_n`` rises, or the 517th as above, when the register side is
        running. If ``rst_apb_n`` is still low, it waits for the transfer
        that follows the APB reset.
 
 Both resets must be held low for at least 100 ns. The binding case is a core
 reset that cuts a configuration transfer. The register side sees the core
-reset through its synchronizer at the second or third ``clk_apb`` edge after
-``rst_core_n`` falls, and its request, computed at that edge from the state
-before it, drops one edge later, so at most 4 Ta after the fall (Ta =
+reset through its synchronizer at the second ``clk_apb`` edge after
+``rst_core_n`` falls, or the third when the fall comes less than 2 ns before
+the first edge, and its request, computed at that edge from the state
+before it, drops one edge later, so less than 4 Ta after the fall (Ta =
 20 ns). The core's request synchronizer is cleared by the reset and samples
-again only after L + 2 Tc (Tc = 8.62 ns, L the reset length). If the request
-were still high then, the core would copy the abandoned image after its
-reset. So L + 2 Tc must exceed 4 Ta, which gives L > 4 x 20 - 2 x 8.62 =
-62.8 ns. The status crossing gives the same bound and every other case a
-shorter one. The 100 ns minimum leaves 37 ns of margin for
-clock-to-output and synchronizer aperture, which are under 1 ns. An APB reset
+again only after L + 2 Tc (Tc = 8.62 ns, L the reset length), because no
+``clk_core`` edge ahead of the release takes it. If the request were still
+high then, the core would copy the abandoned image after its reset. So
+L + 2 Tc must exceed 4 Ta, which gives L > 4 x 20 - 2 x 8.62 = 62.8 ns. The
+status crossing gives the same bound and every other case a shorter one.
+The 100 ns minimum leaves 37 ns of margin for clock-to-output and
+synchronizer aperture, which are under 1 ns. An APB reset
 alone sets no bound of its own, because the register side's synchronizers
 are cleared with it and its next request waits for them. It has the same
 minimum.

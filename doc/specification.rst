@@ -663,7 +663,9 @@ acknowledge has been seen low, so it is still for at least two destination
 edges before it is copied (17.24 ns for the configuration, 40 ns for status).
 The constraints bound every crossing path, into a first stage or from a
 holding register, to one period of the destination clock with clock latency
-ignored, and drop its hold check.
+ignored. In the ``func`` mode they drop its hold check. In the ``shift``
+mode of revision 1.2 and later both clocks are the shift clock and a
+capture may pulse both, so hold is timed there.
 
 Clocks, resets and modes
 ------------------------
@@ -691,9 +693,13 @@ synchronizers are bypassed and the clock gates are opened by ``scan_en``.
 The reset synchronizers are ``u_core_reset_sync`` in ``tgm`` for
 ``rst_core_n`` and ``u_regs.u_apb_reset_sync`` for ``rst_apb_n``. Each clears
 both its flip-flops asynchronously and releases after two edges of its own
-clock. The resets reach their synchronizers from the pins without logic, and
-the constraints bound that path to one period of the clock and drop its
-removal check.
+clock. The resets reach their synchronizers from the pins without logic. In
+revision 1.2 and later the constraints hold the release into each first
+stage, and the fall of ``rst_core_n`` through the clear of its second stage
+to ``u_regs.u_core_running_sync``, within 2 ns before the clock edge at the
+pins and never ahead of it, which the interface description's edge counts
+rely on. Releases 1.0 and 1.1 bound every reset path to one period of its
+clock and drop its removal check.
 
 Clock gates
 -----------

@@ -106,23 +106,25 @@ check-eco:
 	@$(call check_eco,em,flight)
 
 # Change count of a flight stepping (CHECK_VARIANT) against its start
-# (ECO_CHECK_START), and its SDCs
+# (ECO_CHECK_START), and its SDCs (constraints/FLIGHT_SDC_STEM_MODE.sdc)
 ECO_CHECK_START ?= em
+FLIGHT_SDC_STEM ?= tgm_flight
 
 eco-checks:
 	@status=0; \
 	$(call check_eco,$(ECO_CHECK_START),$(CHECK_VARIANT)) || status=1; \
-	{ $(call check_flight_sdc,$(CHECK_VARIANT)); } || status=1; \
+	{ $(call check_flight_sdc,$(CHECK_VARIANT),$(FLIGHT_SDC_STEM)); } || status=1; \
 	exit $$status
 
 # Flight SDCs against 60 ps of hold uncertainty and 0.8 ns of transition,
 # which the locked sign-off limits cannot be tightened to
-# $(call check_flight_sdc,STEPPING)
+# $(call check_flight_sdc,STEPPING[,STEM]) reads constraints/STEM_MODE.sdc,
+# tgm_flight_MODE.sdc by default
 check_flight_sdc = sdc_status=0; \
 for mode in func shift; do \
   $(call check_run,FLIGHT_SDC,flight_sdc_$$mode, \
     $(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/check_flight_sdc.tcl RUN_LOG_NAME_STEM=check_flight_sdc_$$mode \
-    CHECK_ODB=$(ECO_RESULTS)/$(1)/6_final.odb CHECK_SDC=$(CURDIR)/constraints/tgm_flight_$$mode.sdc) \
+    CHECK_ODB=$(ECO_RESULTS)/$(1)/6_final.odb CHECK_SDC=$(CURDIR)/constraints/$(or $(2),tgm_flight)_$$mode.sdc) \
     || sdc_status=1; \
 done; \
 test $$sdc_status = 0

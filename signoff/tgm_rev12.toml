@@ -28,11 +28,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tgm_func.sdc"]
+sdc = ["constraints/tgm_rev12_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tgm_shift.sdc"]
+sdc = ["constraints/tgm_rev12_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
