@@ -88,11 +88,13 @@ $(ECO_RESULTS)/em_rev12_3/6_final.odb: $(ECO_KEYS)/em_rev12_3.key
 # 0.4 ns after clk_apb at the fast corner, so the crossings into clk_core
 # need delay. A round with the shift constraints repairs them.
 $(ECO_KEYS)/em_rev12_4.key: FORCE $(ECO_KEYS)/em_rev12_3.key
-	$(call write_key,$(ECO_KEY_INPUTS) eco/rev12.mk constraints/tgm_rev12_shift.sdc $(ECO_KEYS)/em_rev12_3.key,)
+	$(call write_key,$(ECO_KEY_INPUTS) eco/rev12.mk eco/rev12_hold_edit.tcl constraints/tgm_rev12_shift.sdc \
+	  $(ECO_KEYS)/em_rev12_3.key,)
 
 $(ECO_RESULTS)/em_rev12_4/6_final.odb: $(ECO_KEYS)/em_rev12_4.key | $(ECO_RESULTS)/em_rev12_3/6_final.odb
 	$(MAKE) --no-print-directory -j1 eco-round ECO_START=em_rev12_3 ECO_TARGET=em_rev12_4 \
-	  ECO_SDC=$(CURDIR)/constraints/tgm_rev12_shift.sdc ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.03
+	  ECO_SDC=$(CURDIR)/constraints/tgm_rev12_shift.sdc ECO_EDIT_TCL=$(CURDIR)/eco/rev12_hold_edit.tcl \
+	  ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.03
 
 # Reset timing
 # The release into each reset synchronizer may not be taken at a clock edge
@@ -101,11 +103,13 @@ $(ECO_RESULTS)/em_rev12_4/6_final.odb: $(ECO_KEYS)/em_rev12_4.key | $(ECO_RESULT
 # it. Both rounds keep 30 ps of hold margin, which covers the flight
 # stepping's 20 ps of extra hold uncertainty.
 $(ECO_KEYS)/em_rev12.key: FORCE $(ECO_KEYS)/em_rev12_4.key
-	$(call write_key,$(ECO_KEY_INPUTS) eco/rev12.mk constraints/tgm_rev12_func.sdc $(ECO_KEYS)/em_rev12_4.key,)
+	$(call write_key,$(ECO_KEY_INPUTS) eco/rev12.mk eco/rev12_hold_edit.tcl constraints/tgm_rev12_func.sdc \
+	  $(ECO_KEYS)/em_rev12_4.key,)
 
 $(ECO_RESULTS)/em_rev12/6_final.odb: $(ECO_KEYS)/em_rev12.key | $(ECO_RESULTS)/em_rev12_4/6_final.odb
 	$(MAKE) --no-print-directory -j1 eco-round ECO_START=em_rev12_4 ECO_TARGET=em_rev12 ECO_SDC=$(EM_SDC) \
-	  TGM_FUNC_SDC=$(CURDIR)/constraints/tgm_rev12_func.sdc ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.03
+	  TGM_FUNC_SDC=$(CURDIR)/constraints/tgm_rev12_func.sdc ECO_EDIT_TCL=$(CURDIR)/eco/rev12_hold_edit.tcl \
+	  ECO_SLEW_MARGIN=35 ECO_HOLD_MARGIN=0.03
 
 # Flight stepping: the unchanged flight ECO on em 1.2, held to 3% against it
 flight-rev12: $(ECO_RESULTS)/flight_rev12/6_final.odb
