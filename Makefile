@@ -33,6 +33,7 @@ include scripts/handoff.mk
 include eco/eco.mk
 include eco/rev11.mk
 include eco/rev12.mk
+include eco/rev12_hold.mk
 include eco/spare.mk
 include eco/rev13.mk
 include eco/rev13_layout.mk
