@@ -314,3 +314,35 @@ that figure. Records of each run are beside this file.
      - 0
      - - (sign-off drc not finished)
      - 613,568 (own final check, fill included)
+   * - ``rev12_hold_resets``, ``em_rev12_3`` (run 6's ``em_rev12``) timed with the revision 1.2 constraints
+     - sign-off timing only: removal misses at both reset synchronizers, 69 shift-mode hold misses into ``clk_core``
+     - +0.077
+     - 0
+     - -1.604 (removal, slow); -0.261 (shift hold, fast)
+     - 0
+     - -
+     - -
+   * - ``rev12_hold_resets``, shift-mode round ``em_rev12_4``, attempts 1 to 3
+     - stopped in slew repair after 120 hold buffers (RSZ-0074)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``rev12_hold_resets``, ``em_rev12_4`` (hold repair only)
+     - routed, 120 delay cells
+     - +19.816 (shift)
+     - 0
+     - +0.021 (shift)
+     - 0
+     - 0
+     - -
+   * - ``rev12_hold_resets``, ``em_rev12`` (reset removal, hold repair only)
+     - routed, 6 delay cells
+     - +0.093
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - -

@@ -94,21 +94,21 @@ tgm-rev12,bench_solver_macs,1
 tgm-rev12,bench_sweep_cycles,25697
 tgm-rev12,bench_workload_from_ns,574
 tgm-rev12,bench_workload_to_ns,835547
-tgm-rev12,cell_area_um2,588811
+tgm-rev12,cell_area_um2,590868
 tgm-rev12,core_area_um2,2.78366e+06
 tgm-rev12,die_area_um2,2.85857e+06
-tgm-rev12,excepted_endpoints,2240
-tgm-rev12,exceptions,27
-tgm-rev12,hold_slack_ns,0.046908
+tgm-rev12,excepted_endpoints,2121
+tgm-rev12,exceptions,30
+tgm-rev12,hold_slack_ns,0.021865
 tgm-rev12,intake_points_per_cycle,1
-tgm-rev12,max_delays_ns,68.62
+tgm-rev12,max_delays_ns,70.62
 tgm-rev12,period_ns,8.62
-tgm-rev12,power_mw,24.9001
-tgm-rev12,setup_slack_ns,0.311973
+tgm-rev12,power_mw,24.9006
+tgm-rev12,setup_slack_ns,0.09339
 tgm-rev12,sweep_cycles_ratio,1.04561
 tgm-rev12,synth_cells,26534
 tgm-rev12,timed_endpoints,26361
-tgm-rev12,wire_length_um,1.71173e+06
+tgm-rev12,wire_length_um,1.71264e+06
 tgm-rev12-flight,bench_cycles,96981
 tgm-rev12-flight,bench_intake_cycles,18480
 tgm-rev12-flight,bench_intake_points,18480

@@ -39,7 +39,8 @@ own (`em_rev12`, and `flight_rev12`, the same flight ECO on it). Its target
 is at most 30.0 mW on the sustained workload, against 39.08 mW for revision
 1.1.
 
-**Releases 1.0, 1.1 and 1.2 are signed off.** Sign-off run 6
+**Releases 1.0 and 1.1 are signed off, and so was release 1.2 before
+the constraint correction below.** Sign-off run 6
 (`runs/signoff_run_6.rst`) built the six steppings and their hand-off views
 with `make signoff SIGNOFF_FLAGS=--release` on a clean clone, with the
 locked limits beside it, an empty home folder and the pinned eight threads:
@@ -58,6 +59,33 @@ commit, where `make signoff` with `--record` runs signed them off
 (`runs/signoff_run_5.rst`). A release run leaves the kit's extra DRC rules
 out; they passed in the `--record` runs on the same databases (run 5 for
 releases 1.0 and 1.1, the first attempt's hand runs for revision 1.2).
+
+Revision 1.2's constraints were corrected after run 6, and its two
+steppings were changed on the routed database to meet them
+(`runs/rev12_hold_resets.rst`). Its own SDC files
+(`constraints/tgm_rev12_func.sdc`, `tgm_rev12_shift.sdc` and their flight
+versions) time hold between `clk_apb` and `clk_core` in the `shift` mode,
+where both are the shift clock and a capture may pulse both, and bound the
+reset paths that the interface description's edge counts rest on to 2 ns
+before the clock edge, and never ahead of it, with the clock latency kept.
+On run 6's `em_rev12` they found 69 hold misses into `clk_core` in `shift`
+(-0.576 ns slow) and a removal miss at each reset synchronizer (-1.604 ns).
+Two closure rounds (`eco/rev12_hold.mk`) put in 120 and 6 delay cells, and
+`flight_rev12` is the unchanged flight ECO on the result. In the
+development build, `signoff run signoff/tgm_rev12.toml --record` gave
+SIGNOFF PASS for `tgm-rev12` (29 passed), and the own checks passed on both
+steppings. The same run of `tgm_rev12_flight.toml` had passed every timing check (slack, clocks, constraints, exceptions, SDC) and the logic and layout checks that had finished when this was written; its full verdict is not recorded here. Release runs, the hand-off views of the two
+steppings and a `make signoff` from an empty build folder have not been run
+on the new databases, so the hand-off views of sign-off run 6 do not
+describe them.
+
+Releases 1.0 and 1.1 keep their constraint files and databases as signed
+off. Their `shift` constraints drop hold on the crossings, so hold between
+the two clocks is not checked in that mode, and a capture on those
+steppings must pulse one clock only (integration notes, Scan). Their reset
+pins are bounded to one period of their clock with the latency left out,
+so their sign-off does not hold them to the interface description's reset
+edge counts.
 
 Release 1.3 is in development and not signed off. Its base
 (`em_rev12_spare`) is a new implementation of revision 1.2 from synthesis
@@ -85,7 +113,7 @@ fast corner.
 | core clock | 8.62 ns, setup slack >= 0, 0.26 ns uncertainty | +1.050 ns | +1.098 ns | +1.049 ns | +1.098 ns |
 | hold, slow and fast | >= 0 with 40 ps (em) or 60 ps (flight) | +0.031 ns | +0.032 ns | +0.031 ns | +0.032 ns |
 | APB clock | 20 ns | met | met | met | met |
-| scan shift, both clocks at 40 ns, `scan_en` timed | >= 0 | met | met | met | met |
+| scan shift, both clocks at 40 ns, `scan_en` timed | >= 0 | met, no hold check between the clocks | met, same | met, same | met, same |
 | data-net transition | 1.2 ns (em), 0.8 ns (flight), and the SRAM pins' 0.595 ns | none over | none over | none over | none over |
 | capacitance, fanout | Liberty limits, 8 | none over | none over | none over | none over |
 | cells changed | <= 3% (flight against its em) | - | 31 of 38,164 (0.08%) | 39 against em (0.10%), 2 new flip-flops on existing clock nets | 31 against em_rev11 (0.08%), 70 against em (0.18%) |
@@ -105,22 +133,23 @@ fast corner.
 | hand-off read-back (abstract, supply netlist, timing models, SDC) | pass | pass | pass | pass | pass |
 | power, typical corner, sustained workload | no limit for releases 1.0 and 1.1 | 39.07 mW | 39.07 mW | 39.08 mW | 39.08 mW |
 
-Revision 1.2, from sign-off run 6 (`runs/signoff_run_6.rst`, commit
-6d5bf5d):
+Revision 1.2 with its corrected constraints, from the `--record` sign-off
+runs by hand in the development build (`runs/rev12_hold_resets.rst`):
 
 | target | required | em_rev12 | flight_rev12 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--release`; `--record` by hand in the first attempt) | PASS (`--release`; `--record` by hand in the first attempt) |
-| power, typical corner, sustained workload | <= 30.0 mW | 24.90 mW | 24.90 mW |
-| core clock setup slack, slow corner | >= 0 | +0.312 ns | +0.312 ns |
-| hold slack, fast corner | >= 0 with 40 ps (em) or 60 ps (flight) | +0.047 ns | +0.033 ns |
-| clock-pin slew, flip-flops | <= 150 ps | 131 ps | 131 ps |
-| cells changed | <= 3% (flight against its em) | new implementation | 27 of 35,674 (0.08%), clock tree unchanged |
-| utilisation | about 54% | 53.6% | 53.6% |
+| sign-off verdict | SIGNOFF PASS | PASS (`--record`) | not finished (timing checks passed) |
+| power, typical corner, sustained workload | <= 30.0 mW | 24.90 mW | not finished |
+| setup slack, slow corner | >= 0 | +0.093 ns (the `rst_core_n` fall path; core loop +0.312 ns) | +0.094 ns |
+| hold slack, fast corner | >= 0 with 40 ps (em) or 60 ps (flight) | +0.022 ns (shift), +0.047 ns (func) | +0.002 ns (shift), +0.033 ns (func) |
+| reset paths of the interface description | within 2 ns before the clock edge, never ahead of it | met | met |
+| clock-pin slew, flip-flops | <= 150 ps | 131 ps | 131 ps (tree unchanged) |
+| cells changed | <= 3% (flight against its em) | run 6's database and 126 delay cells | 27 of 35,800 (0.08%), clock tree unchanged |
+| utilisation | about 54% | 53.7% | 53.7% |
 | synthesized cells | <= 62,000 (about 31,000 planned) | 26,534 | 26,534 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.7%; 30 and 19 of 20 | same bench |
 | own checks (four-state, final, clock-pin slew, scan shift) | pass | pass | pass, and the flight SDC check |
-| hand-off read-back, abstract against revision 1.1 | pass | pass | pass |
+| hand-off read-back, abstract against revision 1.1 | pass | not run on the new database | not run on the new database |
 
 SRAM timing and power come from the kit's Liberty views, so the macro path
 and power figures are estimates. The IR-drop figure assumes chip TopMetal2
@@ -130,6 +159,29 @@ straps every 200 um per net (`scripts/power_sources.tcl`).
 
 `signoff/pending` lists the release 1.3 base's setup goal. These misses and
 limits stand:
+
+- Revision 1.2's databases changed after sign-off run 6 for its corrected
+  constraints. Their `--record` sign-off runs and own checks were run by
+  hand in the development build; release runs, hand-off views (with the
+  written SDC's new clear-arc line, `scripts/handoff/constraints.tcl`) and
+  a `make signoff` from an empty build folder were not run on them.
+- The two hold rounds of revision 1.2 leave slew repair out
+  (`eco/rev12_hold_edit.tcl`): with their hold buffers routed
+  incrementally, the global router gave untouched nets routes that miss a
+  pin, and `repair_design` stopped on them (RSZ-0074). Sign-off finds no
+  slew miss, but the rounds no longer keep the 35% slew margin on the new
+  nets.
+- `flight_rev12` meets hold between the clocks in the `shift` mode by 2 ps
+  at the fast corner, and the `rst_core_n` fall to the register side meets
+  its 2 ns by 0.09 ns at the slow corner, through a delay cell that the flow
+  put on the core reset net.
+- Releases 1.0 and 1.1 have no hold check between the clocks in the
+  `shift` mode, and their reset bounds do not hold them to the interface
+  description's edge counts (Status).
+- The release 1.3 configurations read the revision 1.2 constraints, but the
+  base's closure rounds do not yet repair the shift-mode crossings and the
+  reset removal, so its sign-off would fail them until the same two rounds
+  are added.
 
 - The flight stepping's 60 ps and 0.8 ns cannot be stated in its sign-off
   configuration, because an included file cannot override the locked 1.2 ns
@@ -229,6 +281,7 @@ limits stand:
 | record | what it holds |
 |---|---|
 | `runs/runs.rst` | the table of runs: stage reached, slack, overflow, DRC, area |
+| `runs/rev12_hold_resets.rst` | revision 1.2's corrected constraints: shift-mode hold between the clocks and reset timing, the misses on run 6's database, the two hold rounds and their sign-off |
 | `runs/spare_base_1.rst` | the release 1.3 base's first implementation: spare cells, placement and tree against revision 1.2, the tree's repair margin, the leaf balance on the extraction, closure rounds and the sign-off run by hand |
 | `runs/signoff_run_6.rst` | the sign-off of releases 1.0, 1.1 and 1.2 (six steppings) from one `make signoff`, the first attempt's resizer fault and its fix, databases against run 5's rebuild, and the flight hold margin trial |
 | `runs/signoff_run_5.rst` | the sign-off of releases 1.0 and 1.1 from one `make signoff`, and the reuse of a kept build folder |
@@ -258,7 +311,7 @@ um2 of cells and 902,805 um2 of macros at 54% and 1.6 to 1, the core is
 | `rtl/` | SystemVerilog, one module per file, top `tgm` |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | scenario vectors from the model, and the bad inputs of the own checks |
-| `constraints/` | SDC for the `func` and `shift` modes, base and flight |
+| `constraints/` | SDC for the `func` and `shift` modes, base and flight: `tgm_*.sdc` for releases 1.0 and 1.1, `tgm_rev12_*.sdc` for revision 1.2 and release 1.3 |
 | `flow/` | ORFS configuration and the team's hooks |
 | `eco/` | ECO rounds on the routed database (closure, flight stepping, revision 1.1 edit), the change count, the revision 1.1 patches of the RTL, model and bench, and revision 1.2's RTL patch, flow configuration and post-tree hook |
 | `scripts/` | own checks, measurement scripts and the hand-off views |
@@ -296,7 +349,7 @@ with its Python module (`$PYTHON_EXE`), Python 3.11 and the IHP SG13G2 kit in
 | `make signoff-rev11` | revision 1.1 of both steppings on `em`, with their sign-off runs (`--record`), own checks and hand-off views |
 | `make rev12-src`, `make rev12-bench`, `make rev12-regs-model` | the revision 1.2 copy in `build/rev12/`, its bench, coverage and mutants, and its register side against the model |
 | `make rev12-equiv`, `make rev12-equiv-cases` | revision 1.2 proved equal to revision 1.1 with every clock gate read as a load enable, unit proofs of the words that gain a load, and two planted faults |
-| `make rev12-flow`, `make em-rev12`, `make flight-rev12`, `make rev12-checks REV12_STEPPING=em_rev12` | the revision 1.2 flow from synthesis, its closure rounds and flight ECO, and its own checks |
+| `make rev12-flow`, `make em-rev12`, `make flight-rev12`, `make rev12-checks REV12_STEPPING=em_rev12` | the revision 1.2 flow from synthesis, its closure rounds (three as in run 6, then the shift-mode and reset hold rounds) and flight ECO, and its own checks |
 | `make rev12-margins`, `make power-estimate`, `make rev12-tree-trial TRIAL_LEAF=...` | loop, read-path, write-data hold and gate-enable slack, and power on the workload, of a placed or clock-tree database; a tree trial with another leaf buffer |
 | `make signoff-rev12` | revision 1.2 of both steppings with their sign-off runs, own checks and hand-off views |
 | `make signoff` | everything from the RTL: the six steppings, their sign-off runs (`--record`), own checks and hand-off views |
