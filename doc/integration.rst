@@ -116,8 +116,14 @@ chain description. The engineering model is ``em_rev12`` and the flight
 stepping ``flight_rev12``, the flight ECO on it. The hand-off views
 are in ``build/handoff/em_rev12/`` and ``build/handoff/flight_rev12/``.
 
-Revision 1.2 is signed off in sign-off run 6, with the other five
-steppings (``runs/signoff_run_6.rst``). Figures from its sign-off runs:
+Revision 1.2 was signed off in sign-off run 6 and then changed on its
+routed database for its corrected constraints (hold between the clocks in
+the ``shift`` mode and the reset paths, see Scan and Resets): two more
+closure rounds put 120 delay cells on the crossings into ``clk_core`` and 6
+on the first-stage reset pins of the synchronizers
+(``runs/rev12_hold_resets.rst``). The hand-off views of run 6 describe the
+databases before that change and have not been written again. Figures from
+the sign-off runs on the changed databases:
 
 .. list-table::
    :header-rows: 1
@@ -131,16 +137,16 @@ steppings (``runs/signoff_run_6.rst``). Figures from its sign-off runs:
      - ``em_rev12``, by the flight ECO
    * - cells changed against the start
      - new implementation (26,534 synthesized cells)
-     - 27 of 35,674 (0.08%), clock tree unchanged
+     - 27 of 35,800 (0.08%), clock tree unchanged
    * - power, typical corner, sustained workload
      - 24.90 mW (revision 1.1: 39.08 mW)
-     - 24.90 mW
+     - not finished
    * - setup slack, slow corner
-     - +0.312 ns
-     - +0.312 ns
+     - +0.093 ns (``rst_core_n`` fall path), core loop +0.312 ns
+     - +0.094 ns
    * - hold slack, fast corner
-     - +0.047 ns
-     - +0.033 ns
+     - +0.022 ns (``shift``), +0.047 ns (``func``)
+     - +0.002 ns (``shift``), +0.033 ns (``func``)
 
 Release 1.3
 -----------
