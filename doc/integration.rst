@@ -233,12 +233,14 @@ arc. The models have no OCV derates, and their setup and hold arcs are
 single values for an ideal input transition. ``VDD`` and ``VSS`` appear as
 pins without arcs. The arcs of ``rst_core_n`` and ``rst_apb_n`` count from
 the clock pins, while the block bounds each reset from its pin (see
-Resets). No model of the shift mode is written, so shift timing at chip
+Resets). Each reset has arcs to its own clock only, because the models are
+written without the clear arcs, and the fall of ``rst_core_n`` through the
+clear of its synchronizer to ``clk_apb`` is bounded inside the block. No model of the shift mode is written, so shift timing at chip
 level needs the netlist, the SPEF and the shift SDC.
 
 The SDC files are plain SDC and need no tool library. The functional SDCs of
-revision 1.2 and later begin with one OpenSTA setting, which turns on the
-timer's clear arcs. The SDC disables them again on every register but the
+revision 1.2 and later carry one OpenSTA setting
+(``sta_preset_clear_arcs_enabled``), which turns on the timer's clear arcs. The SDC disables them again on every register but the
 second stage of the core reset synchronizer, so that the fall of
 ``rst_core_n`` is timed to the register side through that clear. Another
 timer needs its own setting for the same path. The block's own

@@ -23,20 +23,6 @@ report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_OUT)
 
-# Clear arcs
-# write_sdc leaves out the timer setting that turns them on, and without it
-# the path bounded through a clear matches nothing, so it heads the file.
-if { $::sta_preset_clear_arcs_enabled } {
-  set channel [open $::env(HANDOFF_OUT)]
-  set text [read $channel]
-  close $channel
-  set channel [open $::env(HANDOFF_OUT) w]
-  puts $channel "# OpenSTA: time through the clear arcs that are not disabled below"
-  puts $channel "set ::sta_preset_clear_arcs_enabled 1"
-  puts -nonewline $channel $text
-  close $channel
-}
-
 # Register clock arrivals
 # A reference pin launches and captures port paths with its late arrival in
 # max paths and its early arrival in min paths. Macros are left out, as they

@@ -10,10 +10,16 @@ read_spef $::env(HANDOFF_SPEF)
 # Model constraints
 # The functional constraints are read without set_driving_cell, because the
 # model would count the driver of the clock port into every arc, and without
-# set_load, which the model writer sets aside anyway.
+# set_load, which the model writer sets aside anyway. The setting that turns
+# the clear arcs on is left out too, so that each reset keeps its arcs to
+# its own clock. Its fall through a clear to the other clock is bounded
+# inside the block.
 set dropped 0
 set model_sdc [open $::env(HANDOFF_MODEL_SDC) w]
 foreach command [sdc_commands $::env(HANDOFF_SDC)] {
+  if { [regexp {^set (::)?sta_preset_clear_arcs_enabled } [string trim $command]] } {
+    continue
+  }
   if { [sdc_name $command] in {set_driving_cell set_load} } {
     incr dropped
   } else {
