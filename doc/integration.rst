@@ -121,8 +121,9 @@ routed database for its corrected constraints (hold between the clocks in
 the ``shift`` mode and the reset paths, see Scan and Resets): two more
 closure rounds put 120 delay cells on the crossings into ``clk_core`` and 6
 on the first-stage reset pins of the synchronizers
-(``runs/rev12_hold_resets.rst``). The hand-off views of run 6 describe the
-databases before that change and have not been written again. Figures from
+(``runs/rev12_hold_resets.rst``). The hand-off views of ``em_rev12`` were
+written again on the changed database; those of ``flight_rev12`` are still
+run 6's and describe the database before the change. Figures from
 the sign-off runs on the changed databases:
 
 .. list-table::

@@ -216,5 +216,15 @@ the workload is 24.90 mW, as before. The own checks (four-state, final,
 TopMetal2, clock-pin slew, scan shift; change count and flight SDCs for the
 flight stepping) passed on both steppings.
 
-Not run in this record: release runs (``--release``) of the two steppings,
-their hand-off views, and a ``make signoff`` from an empty build folder.
+``make handoff-stepping HANDOFF_STEPPING=em_rev12`` wrote the hand-off views
+of the new ``em_rev12`` and passed every read-back: the abstract against
+revision 1.1's, the supply netlist, the timing models (every arc within 10
+ps) and the written SDC of both modes at three corners (within 1 ps). Its
+first call failed the timing models, because with the clear arcs on,
+``rst_core_n`` had arcs to both clocks, and the model session now leaves
+that setting out.
+
+Not run in this record: the verdict of ``flight_rev12``'s sign-off run (not
+finished), release runs (``--release``) of the two steppings,
+``flight_rev12``'s hand-off views, and a ``make signoff`` from an empty
+build folder.

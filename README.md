@@ -74,10 +74,7 @@ Two closure rounds (`eco/rev12_hold.mk`) put in 120 and 6 delay cells, and
 `flight_rev12` is the unchanged flight ECO on the result. In the
 development build, `signoff run signoff/tgm_rev12.toml --record` gave
 SIGNOFF PASS for `tgm-rev12` (29 passed), and the own checks passed on both
-steppings. The same run of `tgm_rev12_flight.toml` had passed every timing check (slack, clocks, constraints, exceptions, SDC) and the logic and layout checks that had finished when this was written; its full verdict is not recorded here. Release runs, the hand-off views of the two
-steppings and a `make signoff` from an empty build folder have not been run
-on the new databases, so the hand-off views of sign-off run 6 do not
-describe them.
+steppings. The same run of `tgm_rev12_flight.toml` had passed every timing check (slack, clocks, constraints, exceptions, SDC) and every other check that had finished (all but drc, power, goals and record) when this was written; its verdict is not recorded here. The hand-off views of `em_rev12` were written again on its new database and passed their read-back (abstract against revision 1.1's, supply netlist, timing models within 10 ps, written SDC within 1 ps in both modes at three corners). Release runs, `flight_rev12`'s hand-off views and a `make signoff` from an empty build folder have not been run on the new databases.
 
 Releases 1.0 and 1.1 keep their constraint files and databases as signed
 off. Their `shift` constraints drop hold on the crossings, so hold between
@@ -149,7 +146,7 @@ runs by hand in the development build (`runs/rev12_hold_resets.rst`):
 | synthesized cells | <= 62,000 (about 31,000 planned) | 26,534 | 26,534 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.7%; 30 and 19 of 20 | same bench |
 | own checks (four-state, final, clock-pin slew, scan shift) | pass | pass | pass, and the flight SDC check |
-| hand-off read-back, abstract against revision 1.1 | pass | not run on the new database | not run on the new database |
+| hand-off read-back, abstract against revision 1.1 | pass (written again on the new database) | not run on the new database |
 
 SRAM timing and power come from the kit's Liberty views, so the macro path
 and power figures are estimates. The IR-drop figure assumes chip TopMetal2
@@ -162,9 +159,10 @@ limits stand:
 
 - Revision 1.2's databases changed after sign-off run 6 for its corrected
   constraints. Their `--record` sign-off runs and own checks were run by
-  hand in the development build; release runs, hand-off views (with the
-  written SDC's new clear-arc line, `scripts/handoff/constraints.tcl`) and
-  a `make signoff` from an empty build folder were not run on them.
+  hand in the development build, and `em_rev12`'s hand-off views were
+  written again; `flight_rev12`'s sign-off run had not finished at the
+  landing, and release runs, `flight_rev12`'s hand-off views and a `make
+  signoff` from an empty build folder were not run on them.
 - The two hold rounds of revision 1.2 leave slew repair out
   (`eco/rev12_hold_edit.tcl`): with their hold buffers routed
   incrementally, the global router gave untouched nets routes that miss a
