@@ -116,18 +116,18 @@ tgm-rev12-flight,bench_solver_macs,1
 tgm-rev12-flight,bench_sweep_cycles,25697
 tgm-rev12-flight,bench_workload_from_ns,574
 tgm-rev12-flight,bench_workload_to_ns,835547
-tgm-rev12-flight,cell_area_um2,589023
+tgm-rev12-flight,cell_area_um2,591081
 tgm-rev12-flight,core_area_um2,2.78366e+06
 tgm-rev12-flight,die_area_um2,2.85857e+06
-tgm-rev12-flight,excepted_endpoints,2240
-tgm-rev12-flight,exceptions,27
-tgm-rev12-flight,hold_slack_ns,0.033032
+tgm-rev12-flight,excepted_endpoints,2121
+tgm-rev12-flight,exceptions,30
+tgm-rev12-flight,hold_slack_ns,0.002064
 tgm-rev12-flight,intake_points_per_cycle,1
-tgm-rev12-flight,max_delays_ns,68.62
+tgm-rev12-flight,max_delays_ns,70.62
 tgm-rev12-flight,period_ns,8.62
-tgm-rev12-flight,power_mw,24.8999
-tgm-rev12-flight,setup_slack_ns,0.311593
+tgm-rev12-flight,power_mw,24.9005
+tgm-rev12-flight,setup_slack_ns,0.09413
 tgm-rev12-flight,sweep_cycles_ratio,1.04561
 tgm-rev12-flight,synth_cells,26534
 tgm-rev12-flight,timed_endpoints,26361
-tgm-rev12-flight,wire_length_um,1.71198e+06
+tgm-rev12-flight,wire_length_um,1.71294e+06
