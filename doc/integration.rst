@@ -121,10 +121,9 @@ routed database for its corrected constraints (hold between the clocks in
 the ``shift`` mode and the reset paths, see Scan and Resets): two more
 closure rounds put 120 delay cells on the crossings into ``clk_core`` and 6
 on the first-stage reset pins of the synchronizers
-(``runs/rev12_hold_resets.rst``). The hand-off views of ``em_rev12`` were
-written again on the changed database; those of ``flight_rev12`` are still
-run 6's and describe the database before the change. Figures from
-the sign-off runs on the changed databases:
+(``runs/rev12_hold_resets.rst``). The hand-off views of both steppings were
+written again on the changed databases. Figures from the sign-off runs on
+the changed databases:
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +140,7 @@ the sign-off runs on the changed databases:
      - 27 of 35,800 (0.08%), clock tree unchanged
    * - power, typical corner, sustained workload
      - 24.90 mW (revision 1.1: 39.08 mW)
-     - not finished
+     - 24.90 mW
    * - setup slack, slow corner
      - +0.093 ns (``rst_core_n`` fall path), core loop +0.312 ns
      - +0.094 ns

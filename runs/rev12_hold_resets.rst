@@ -155,10 +155,19 @@ record uncommitted):
    PASS  drc          3 of 3 items passed, 3693 s
    SIGNOFF PASS tgm-rev12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The same run of ``signoff/tgm_rev12_flight.toml`` on ``flight_rev12``
-passed lock, design, size, structure, placement, equiv, antenna, grid,
-bench, crossings, corners, slack, coverage, frozen, clocks, constrained,
-exceptions and sdc, and had not finished when this record was written.
+The same run of ``signoff/tgm_rev12_flight.toml`` on ``flight_rev12``, at
+commit 65d5515 in the development build (the flows and rounds rebuilt
+nothing; the md5 of ``6_final.odb`` are those above):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 561 s
+   PASS  power        4 of 4 items passed, 1391 s
+   PASS  drc          3 of 3 items passed, 3607 s
+   SIGNOFF PASS tgm-rev12-flight: 30 passed; not applicable: rebuilt, levels, faults, record
+
+It wrote the ``tgm-rev12-flight`` rows of ``runs/signoff.csv`` (hold
++0.002064 ns, setup +0.09413 ns, 24.9005 mW, cell area 591,081 um2).
 
 Slack in ns at the slow (setup) and fast (hold) corners, from the sign-off
 runs' timing reports. The release paths end at the first stage of each
@@ -224,7 +233,34 @@ first call failed the timing models, because with the clear arcs on,
 ``rst_core_n`` had arcs to both clocks, and the model session now leaves
 that setting out.
 
-Not run in this record: the verdict of ``flight_rev12``'s sign-off run (not
-finished), release runs (``--release``) of the two steppings,
-``flight_rev12``'s hand-off views, and a ``make signoff`` from an empty
-build folder.
+Release runs
+------------
+
+``make SIGNOFF_FLAGS=--release`` on the pass targets of each stepping
+(``build/signoff/NAME.pass``, ``build/checks/STEPPING.pass`` and the
+hand-off ``STEPPING.pass``), in the development build: ``em_rev12`` at
+commit 65d5515, ``flight_rev12`` at 019e3cb (after the flight record rows
+were committed). Each call also redid the release run and hand-off views of
+the revision 1.1 stepping that its hand-off is compared with, because the
+inputs of their keys had changed since those were last made (the timing
+model script among them); their databases are unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS tgm-rev12: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tgm-rev12-flight: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS tgm-rev11: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS tgm-rev11-flight: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed in each (24 of 24 figures equal to ``runs/signoff.csv``).
+The own checks of both revision 1.2 steppings passed again (four-state on
+RTL, netlist and final netlist; final; TopMetal2; clock-pin slew; scan
+shift of 8 chains; for ``flight_rev12`` the change count, 0.08% with the
+clock tree unchanged, and both flight SDCs). The hand-off views of all four
+steppings were written and passed every read-back: abstract, supply
+netlist, timing models within 10 ps at three corners, written SDC within 1
+ps in both modes at three corners, and for revision 1.2 the abstract match
+against revision 1.1 (outline 2130.24 x 1341.9 um, 203 pins and 257 pin
+shapes the same).
+
+Not run in this record: a ``make signoff`` from an empty build folder.

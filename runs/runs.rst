@@ -346,3 +346,11 @@ that figure. Records of each run are beside this file.
      - 0
      - 0
      - -
+   * - ``rev12_hold_resets``, ``em_rev12`` and ``flight_rev12``, sign-off in the development build
+     - sign-off, SIGNOFF PASS with ``--record`` and with ``--release`` on both, own checks and hand-off read-backs pass
+     - +0.093, +0.094
+     - 0
+     - +0.022, +0.002 (shift)
+     - 0
+     - 0
+     - 590,868, 591,081

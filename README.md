@@ -39,8 +39,8 @@ own (`em_rev12`, and `flight_rev12`, the same flight ECO on it). Its target
 is at most 30.0 mW on the sustained workload, against 39.08 mW for revision
 1.1.
 
-**Releases 1.0 and 1.1 are signed off, and so was release 1.2 before
-the constraint correction below.** Sign-off run 6
+**Releases 1.0, 1.1 and 1.2 are signed off; release 1.2 on its corrected
+constraints by single-stepping runs in the development build (below).** Sign-off run 6
 (`runs/signoff_run_6.rst`) built the six steppings and their hand-off views
 with `make signoff SIGNOFF_FLAGS=--release` on a clean clone, with the
 locked limits beside it, an empty home folder and the pinned eight threads:
@@ -72,9 +72,19 @@ On run 6's `em_rev12` they found 69 hold misses into `clk_core` in `shift`
 (-0.576 ns slow) and a removal miss at each reset synchronizer (-1.604 ns).
 Two closure rounds (`eco/rev12_hold.mk`) put in 120 and 6 delay cells, and
 `flight_rev12` is the unchanged flight ECO on the result. In the
-development build, `signoff run signoff/tgm_rev12.toml --record` gave
-SIGNOFF PASS for `tgm-rev12` (29 passed), and the own checks passed on both
-steppings. The same run of `tgm_rev12_flight.toml` had passed every timing check (slack, clocks, constraints, exceptions, SDC) and every other check that had finished (all but drc, power, goals and record) when this was written; its verdict is not recorded here. The hand-off views of `em_rev12` were written again on its new database and passed their read-back (abstract against revision 1.1's, supply netlist, timing models within 10 ps, written SDC within 1 ps in both modes at three corners). Release runs, `flight_rev12`'s hand-off views and a `make signoff` from an empty build folder have not been run on the new databases.
+development build, `signoff run` with `--record` gave SIGNOFF PASS for
+`tgm-rev12` (29 passed, commit db63bb5) and `tgm-rev12-flight` (30 passed,
+commit 65d5515), which wrote their rows of `runs/signoff.csv`. `make
+SIGNOFF_FLAGS=--release` on the two steppings' pass targets (commits
+65d5515 and 019e3cb) then gave SIGNOFF PASS with `--release` for
+`tgm-rev12` (30 passed) and `tgm-rev12-flight` (31 passed), passed the own
+checks of both, and wrote their hand-off views, which passed every
+read-back (abstract against revision 1.1's, supply netlist, timing models
+within 10 ps, written SDC within 1 ps in both modes at three corners). The
+same calls redid revision 1.1's release runs (`tgm-rev11` 31 passed,
+`tgm-rev11-flight` 31 passed) and hand-off views, whose timing-model script
+had changed; all passed. A `make signoff` from an empty build folder has
+not been run on the new databases.
 
 Releases 1.0 and 1.1 keep their constraint files and databases as signed
 off. Their `shift` constraints drop hold on the crossings, so hold between
@@ -131,12 +141,13 @@ fast corner.
 | power, typical corner, sustained workload | no limit for releases 1.0 and 1.1 | 39.07 mW | 39.07 mW | 39.08 mW | 39.08 mW |
 
 Revision 1.2 with its corrected constraints, from the `--record` sign-off
-runs by hand in the development build (`runs/rev12_hold_resets.rst`):
+runs in the development build; the `--release` runs gave the same figures
+(`runs/rev12_hold_resets.rst`):
 
 | target | required | em_rev12 | flight_rev12 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record`) | not finished (timing checks passed) |
-| power, typical corner, sustained workload | <= 30.0 mW | 24.90 mW | not finished |
+| sign-off verdict | SIGNOFF PASS | PASS (`--record`, also `--release`) | PASS (`--record`, also `--release`) |
+| power, typical corner, sustained workload | <= 30.0 mW | 24.90 mW | 24.90 mW |
 | setup slack, slow corner | >= 0 | +0.093 ns (the `rst_core_n` fall path; core loop +0.312 ns) | +0.094 ns |
 | hold slack, fast corner | >= 0 with 40 ps (em) or 60 ps (flight) | +0.022 ns (shift), +0.047 ns (func) | +0.002 ns (shift), +0.033 ns (func) |
 | reset paths of the interface description | within 2 ns before the clock edge, never ahead of it | met | met |
@@ -146,7 +157,7 @@ runs by hand in the development build (`runs/rev12_hold_resets.rst`):
 | synthesized cells | <= 62,000 (about 31,000 planned) | 26,534 | 26,534 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% / 98.7%; 30 and 19 of 20 | same bench |
 | own checks (four-state, final, clock-pin slew, scan shift) | pass | pass | pass, and the flight SDC check |
-| hand-off read-back, abstract against revision 1.1 | pass (written again on the new database) | not run on the new database |
+| hand-off read-back, abstract against revision 1.1 | pass | pass |
 
 SRAM timing and power come from the kit's Liberty views, so the macro path
 and power figures are estimates. The IR-drop figure assumes chip TopMetal2
@@ -158,11 +169,10 @@ straps every 200 um per net (`scripts/power_sources.tcl`).
 limits stand:
 
 - Revision 1.2's databases changed after sign-off run 6 for its corrected
-  constraints. Their `--record` sign-off runs and own checks were run by
-  hand in the development build, and `em_rev12`'s hand-off views were
-  written again; `flight_rev12`'s sign-off run had not finished at the
-  landing, and release runs, `flight_rev12`'s hand-off views and a `make
-  signoff` from an empty build folder were not run on them.
+  constraints. Their sign-off runs (`--record`, then `--release`), own
+  checks and hand-off views were run on single steppings in the
+  development build; a `make signoff` from an empty build folder was not
+  run on them.
 - The two hold rounds of revision 1.2 leave slew repair out
   (`eco/rev12_hold_edit.tcl`): with their hold buffers routed
   incrementally, the global router gave untouched nets routes that miss a
