@@ -263,4 +263,20 @@ ps in both modes at three corners, and for revision 1.2 the abstract match
 against revision 1.1 (outline 2130.24 x 1341.9 um, 203 pins and 257 pin
 shapes the same).
 
-Not run in this record: a ``make signoff`` from an empty build folder.
+Rebuild from the committed files
+--------------------------------
+
+On a clean clone at commit f15f552 with an empty build folder, ``make
+-j2 build/flow/results/ihp-sg13g2/tgm/flight_rev12/6_final.odb`` ran the
+revision 1.2 flow and all seven closure rounds (five of ``em_rev12``, two
+of ``flight_rev12``) at the pinned eight threads in about 2 h 10 min (exit 0). Every
+``6_final.odb`` equals the development build's byte for byte: ``rev12``
+ab4f8b8c, ``em_rev12_1`` 7f974928, ``em_rev12_2`` 10be5c08, ``em_rev12_3``
+38ac53e4, ``em_rev12_4`` 7eb77c38, ``em_rev12`` e3e16103,
+``flight_rev12_1`` 6fdb858e, ``flight_rev12`` f4357b7f. The databases that
+were signed off above therefore rebuild from the committed files, without
+the hand-refreshed key of ``em_rev12_3`` in the development build.
+
+Not run in this record: a ``make signoff`` from an empty build folder (the
+sign-off runs, own checks and hand-off views were not run on the clean
+clone).

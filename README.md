@@ -83,8 +83,9 @@ read-back (abstract against revision 1.1's, supply netlist, timing models
 within 10 ps, written SDC within 1 ps in both modes at three corners). The
 same calls redid revision 1.1's release runs (`tgm-rev11` 31 passed,
 `tgm-rev11-flight` 31 passed) and hand-off views, whose timing-model script
-had changed; all passed. A `make signoff` from an empty build folder has
-not been run on the new databases.
+had changed; all passed. A clean clone with an empty build folder rebuilt both
+databases byte for byte; a `make signoff` from an empty build folder has
+not been run on them.
 
 Releases 1.0 and 1.1 keep their constraint files and databases as signed
 off. Their `shift` constraints drop hold on the crossings, so hold between
@@ -171,8 +172,10 @@ limits stand:
 - Revision 1.2's databases changed after sign-off run 6 for its corrected
   constraints. Their sign-off runs (`--record`, then `--release`), own
   checks and hand-off views were run on single steppings in the
-  development build; a `make signoff` from an empty build folder was not
-  run on them.
+  development build. A clean clone with an empty build folder rebuilt both
+  databases and every round before them byte for byte
+  (`runs/rev12_hold_resets.rst`), but a `make signoff` from an empty build
+  folder was not run on them.
 - The two hold rounds of revision 1.2 leave slew repair out
   (`eco/rev12_hold_edit.tcl`): with their hold buffers routed
   incrementally, the global router gave untouched nets routes that miss a
