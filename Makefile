@@ -8,7 +8,7 @@ CONFIG := signoff/tgm.toml
 
 .PHONY: test ci-signoff vectors-check bench lint early power-sources signoff signoff-rev11 signoff-rev12 signoff-rev13 clean
 
-test: vectors-check ci-signoff rev11-bench rev12-bench rev13-bench regs-model rev11-regs-model rev12-regs-model \
+test: vectors-check ci-signoff macs-bench macs-bench-case rev11-bench rev12-bench rev13-bench regs-model rev11-regs-model rev12-regs-model \
   rev13-regs-model regs-model-cases rev13-regs-model-case rev12-equiv rev12-equiv-cases spare-equiv spare-equiv-cases \
   place check-floorplan check-floorplan-cases early
 
@@ -39,6 +39,7 @@ include eco/rev13.mk
 include eco/rev13_layout.mk
 include scripts/equiv.mk
 include tests/regs_model.mk
+include tests/macs_bench.mk
 include scripts/power_analysis.mk
 
 # Constraints and taps on the placed database

@@ -160,14 +160,48 @@ runs in the development build; the `--release` runs gave the same figures
 | own checks (four-state, final, clock-pin slew, scan shift) | pass | pass | pass, and the flight SDC check |
 | hand-off read-back, abstract against revision 1.1 | pass | pass |
 
+The bench at two and three solver units (`make macs-bench`), on copies of
+the working RTL whose `tgm` takes `SOLVER_MACS` = 2 or 3 as its default,
+through the same sign-off bench check (`--only lock,design,bench`), in the
+development build at the commit that adds it. The workload run reads the
+unit count back from `INFO`.
+
+| `SOLVER_MACS` | runs passed | open runs (`signoff/pending`) | sweep cycles | sweep goal (1.06 x 1,024 x interval) |
+|---|---|---|---|---|
+| 1 (`make bench`) | 12 of 12 | none | 25,697 | 27,136 |
+| 2 | 9 of 12 | `core_reset` (21 cells wrong), `registers` and `random,seed=2` (checks blind) | 16,463 | 17,367 |
+| 3 | 11 of 12 | `registers` (check blind) | 14,412 | 15,196 |
+
+With the two-unit schedule at three units
+(`tests/cases/solver_start_two_at_three.patch`) no run of the three-unit
+bench passes, and `make macs-bench-case` requires that failure.
+
 SRAM timing and power come from the kit's Liberty views, so the macro path
 and power figures are estimates. The IR-drop figure assumes chip TopMetal2
 straps every 200 um per net (`scripts/power_sources.tcl`).
 
 ## Open items
 
-`signoff/pending` lists the release 1.3 base's setup goal. These misses and
-limits stand:
+`signoff/pending` lists the release 1.3 base's setup goal and four runs of
+the bench at two and three solver units. These misses and limits stand:
+
+- The bench's `core_reset` run reads 21 wrong map cells in the two maps
+  after its mid-frame core reset (map 1: columns 29 to 31 of rows 0, 1, 2
+  and 12; map 2: the same columns of rows 0, 1 and 2). It fails so at two
+  solver units as committed (`signoff/pending`), and the same 21 cells with
+  the same values fail at one unit with `+seed=2`, at two units with
+  `+seed=3` and at three units with `+seed=6`, run by hand on the bench
+  binaries of `make bench` and `make macs-bench`. Seeds 1 and 3 to 6 pass
+  at one unit, 2, 4, 5 and 6 at two units, and 1 to 5 at three units. The
+  misses follow the seed, which sets the clocks' start phases and the
+  bench's random choices, and not the unit count. The sign-off bench runs `core_reset` at seed 1 only, and
+  at one unit it passes. The cause, in the RTL or in the bench, has not
+  been found.
+- At two and three solver units the bench's IRQ_STATUS read rounds of
+  `registers` meet no map-done set at the edge that ends a setup phase, and
+  at two units `random,seed=2` times no map response, so these checks fail
+  as blind (`signoff/pending`). The bench's rounds are timed for one unit,
+  and the locked bench cannot change.
 
 - Revision 1.2's databases changed after sign-off run 6 for its corrected
   constraints. Their sign-off runs (`--record`, then `--release`), own
@@ -285,7 +319,8 @@ limits stand:
   gate enables); none was proved equivalent, and none has a test yet.
 - CI takes 70 minutes (was 45 to 48), because it adds the revision 1.3
   bench, coverage and mutants, its register-side comparison and planted
-  fault, and the base's equivalence proof.
+  fault, and the base's equivalence proof. The bench at two and three
+  solver units and its planted fault add about three minutes.
 
 ## Run records
 
@@ -341,8 +376,9 @@ with its Python module (`$PYTHON_EXE`), Python 3.11 and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: scenario files against the model, sign-off of lock, design, bench, coverage and mutants for release 1.0 and revisions 1.1 and 1.2, the register side of all three against the reference model and its planted faults, the revision 1.2 equivalence proof and its planted faults, the flow through global placement, the floorplan check and its bad inputs, early sign-off on the placed database |
+| `make test` | the CI set: scenario files against the model, sign-off of lock, design, bench, coverage and mutants for release 1.0 and revisions 1.1 and 1.2, the bench at two and three solver units and its planted fault, the register side of all three against the reference model and its planted faults, the revision 1.2 equivalence proof and its planted faults, the flow through global placement, the floorplan check and its bad inputs, early sign-off on the placed database |
 | `make bench` | the testbench on the RTL through the sign-off command |
+| `make macs-bench`, `make macs-bench-case` | the same bench at two and three solver units on copies in `build/macs/`, and the planted schedule fault that it must fail |
 | `make regs-model`, `make rev11-regs-model`, `make regs-model-cases` | the register side of release 1.0 and revision 1.1 against the reference model at every `clk_apb` edge, and the planted model fault that it must reject |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement |
 | `make gds` | the base flow to a routed GDS |
