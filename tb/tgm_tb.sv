@@ -282,12 +282,12 @@ module tgm_tb;
     end
   end
 
-  // Withdraws a point that is on offer, so it is only used while the core is in reset
+  // Withdraws the point on offer after the core reset falls, which is off the clock edges, so no offer made at an edge outlives it
   task automatic drop_points();
+    wait (!rst_core_n);
     point_waiting = 0;
     point_queue.delete();
-    pt_valid = 1'b0;
-    pt_last = 1'b0;
+    {pt_valid, pt_last} = 2'b00;
     point_idle = -1;
   endtask
 

@@ -163,13 +163,13 @@ runs in the development build; the `--release` runs gave the same figures
 The bench at two and three solver units (`make macs-bench`), on copies of
 the working RTL whose `tgm` takes `SOLVER_MACS` = 2 or 3 as its default,
 through the same sign-off bench check (`--only lock,design,bench`), in the
-development build at the commit that adds it. The workload run reads the
-unit count back from `INFO`.
+development build at the commit that last changed the bench. The workload
+run reads the unit count back from `INFO`.
 
 | `SOLVER_MACS` | runs passed | open runs (`signoff/pending`) | sweep cycles | sweep goal (1.06 x 1,024 x interval) |
 |---|---|---|---|---|
 | 1 (`make bench`) | 12 of 12 | none | 25,697 | 27,136 |
-| 2 | 9 of 12 | `core_reset` (21 cells wrong), `registers` and `random,seed=2` (checks blind) | 16,463 | 17,367 |
+| 2 | 10 of 12 | `registers` and `random,seed=2` (checks blind) | 16,463 | 17,367 |
 | 3 | 11 of 12 | `registers` (check blind) | 14,412 | 15,196 |
 
 With the two-unit schedule at three units
@@ -182,21 +182,9 @@ straps every 200 um per net (`scripts/power_sources.tcl`).
 
 ## Open items
 
-`signoff/pending` lists the release 1.3 base's setup goal and four runs of
+`signoff/pending` lists the release 1.3 base's setup goal and three runs of
 the bench at two and three solver units. These misses and limits stand:
 
-- The bench's `core_reset` run reads 21 wrong map cells in the two maps
-  after its mid-frame core reset (map 1: columns 29 to 31 of rows 0, 1, 2
-  and 12; map 2: the same columns of rows 0, 1 and 2). It fails so at two
-  solver units as committed (`signoff/pending`), and the same 21 cells with
-  the same values fail at one unit with `+seed=2`, at two units with
-  `+seed=3` and at three units with `+seed=6`, run by hand on the bench
-  binaries of `make bench` and `make macs-bench`. Seeds 1 and 3 to 6 pass
-  at one unit, 2, 4, 5 and 6 at two units, and 1 to 5 at three units. The
-  misses follow the seed, which sets the clocks' start phases and the
-  bench's random choices, and not the unit count. The sign-off bench runs `core_reset` at seed 1 only, and
-  at one unit it passes. The cause, in the RTL or in the bench, has not
-  been found.
 - At two and three solver units the bench's IRQ_STATUS read rounds of
   `registers` meet no map-done set at the edge that ends a setup phase, and
   at two units `random,seed=2` times no map response, so these checks fail
