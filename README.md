@@ -249,6 +249,13 @@ the bench at two and three solver units. These misses and limits stand:
   held, so no test through the ports can see it, and the mutant proof did
   not settle it in its time. The locked bench cannot change, and no other
   bench of ours reaches a start with the clock stopped in reset.
+- Release 1.0's mutant run catches 29 of 30 of the full draw, in the CI
+  rehearsal of 06edc63 (`make ci-signoff`) and in the same run at d5f1ccf:
+  mutant 20, bit 40 of the solver's `residual` stuck at 0
+  (`rtl/tgm_solver.sv`, Tilt and residual), survives. `value_e` reads only
+  the sign and bits 33 to 0 of `residual`, so no input can reach that bit,
+  and the mutant proof did not settle it. The targets table gives 30 for
+  release 1.0; where that run's draw differed was not traced.
 - Revision 1.2's equivalence proof (`make rev12-equiv`) holds `scan_en` at
   0, and its accumulator unit proof assumes two facts of the units around
   it (no point while the grid is cleared after reset, no sweep read in a
